@@ -77,7 +77,7 @@ SLICE_FLOORPLAN_RESULTS := $(addprefix $(SLICE_RESULTS)/,2_1_floorplan.odb 2_1_f
   2_floorplan.odb 2_floorplan.sdc)
 
 SLICE_GLOBAL_PLACE_INPUTS := $(SLICE_RESULTS)/2_floorplan.sha256 flow/slice/layout.mk \
-  flow/common/scan_stitch.tcl flow/slice/memories.tcl flow/slice/pins.tcl
+  flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/slice/memories.tcl flow/slice/pins.tcl
 SLICE_GLOBAL_PLACE_RESULTS := $(addprefix $(SLICE_RESULTS)/,3_1_place_gp_skip_io.odb \
   3_2_place_iop.odb 3_3_place_gp.odb)
 
@@ -87,7 +87,7 @@ SLICE_PLACE_RESULTS := $(addprefix $(SLICE_RESULTS)/,3_4_place_resized.odb 3_5_p
   3_place.odb 3_place.sdc)
 
 SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.sha256 flow/slice/closing.mk \
-  flow/slice/cts_pre.tcl flow/slice/cts_post.tcl $(SLICE_SDC)
+  flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/common/hold_pad.tcl $(SLICE_SDC)
 SLICE_CTS_RESULTS := $(addprefix $(SLICE_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
 SLICE_GLOBAL_ROUTE_INPUTS := $(SLICE_RESULTS)/4_cts.sha256 flow/slice/closing.mk

@@ -10,6 +10,8 @@
 # path only 250 ps and the flops move too far in global placement to place
 # the pins any earlier.
 
+source [file join [file dirname [info script]] scan_ports.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set chains $::env(SCAN_CHAINS)
@@ -60,7 +62,9 @@ foreach chain $chains {
   lappend chain_ends "scan_in\[$chain\]" [lindex $order 0 2] "scan_out\[$chain\]" [lindex $order end 2]
 
   # scan_in, flop to flop, scan_out
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  scan_port_buffer $block "scan_in_buffer_$chain" [[$block findBTerm "scan_in\[$chain\]"] getNet] \
+    $previous [flop_location [lindex $order 0 0]]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -75,7 +79,9 @@ foreach chain $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie [$port getNet]
   $port disconnect
-  $port connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  $port connect $port_net
+  scan_port_buffer $block "scan_out_buffer_$chain" $previous $port_net [flop_location [lindex $order end 0]]
   if {$tie ne "NULL" && [$tie getBTermCount] == 0} {
     set loads 0
     foreach iterm [$tie getITerms] {

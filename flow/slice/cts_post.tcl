@@ -60,9 +60,20 @@ foreach pattern {*u_rot_mem* *u_prm_mem* *u_smp_mem*} {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "Clock: %s/clk on %s, %.1f um from its driver" [[$pin getInst] getName] \
-    [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  # A buffer of its own at the pin, because the SRAM's clock pin on a shared
+  # leaf net took that net's slew to 79 ps (limit 60) in run slice-07.
+  set memory [$pin getInst]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] \
+    clkbuf_[string map {/ _} [$memory getName]]]
+  set net [odb::dbNet_create $block clknet_[string map {/ _} [$memory getName]]]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation [expr {[[$memory getBBox] xMin] - 4 * [$block getDbUnitsPerMicron]}] $py
+  $buffer setPlacementStatus PLACED
+  puts [format "Clock: %s/clk on %s through %s, %.1f um from its driver" [$memory getName] \
+    [$best getName] [$buffer getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 
 set ::clock_tree_built 1
@@ -76,6 +87,10 @@ report_tns -digits 1
 report_worst_slack -min -digits 1
 
 repair_timing_helper
+
+source [file join [file dirname [info script]] ../common/hold_pad.tcl]
+pad_input_hold 8 placement
+
 detailed_placement
 check_placement -verbose
 

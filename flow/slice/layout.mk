@@ -25,4 +25,7 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -exclude top:* -exclude right:* -exclude bottom:*
 export PRE_RESIZE_TCL = $(UAC_ROOT)/flow/common/resize.tcl
+# Two pins in the configuration block ended 0.1 ps over the 320 ps slew limit
+# at SS after routing (run slice-07), so repair_design keeps 10% in hand.
+export SLEW_MARGIN = 10
 export PLACE_DENSITY = 0.60

@@ -6,6 +6,8 @@
 # the west half of its column, comes back down the east half and ends with the east half of its
 # south group. SDFH has only QN, so every stage inverts.
 
+source [file join [file dirname [info script]] ../common/scan_ports.tcl]
+
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
@@ -67,7 +69,9 @@ foreach chain $chains {
   lappend order {*}[lsort -integer -decreasing -index 1 [share $tail 1 2]]
 
   # scan_in, flop to flop, scan_out
-  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  scan_port_buffer $block "scan_in_buffer_$chain" [[$block findBTerm "scan_in\[$chain\]"] getNet] \
+    $previous [flop_location [lindex $order 0 0]]
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
@@ -82,7 +86,9 @@ foreach chain $chains {
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tie [$port getNet]
   $port disconnect
-  $port connect $previous
+  set port_net [odb::dbNet_create $block "scan_out_${chain}_port"]
+  $port connect $port_net
+  scan_port_buffer $block "scan_out_buffer_$chain" $previous $port_net [flop_location [lindex $order end 0]]
   if {$tie ne "NULL" && [$tie getBTermCount] == 0} {
     set loads 0
     foreach iterm [$tie getITerms] {
