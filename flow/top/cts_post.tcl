@@ -1,20 +1,29 @@
-# Timing repair against the port budgets, which count from the tree's mean
-# arrival once it is built
+# Tree balanced by delay, then timing repair against the port budgets, which
+# count from the tree's mean arrival once it is built
 
+source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] ../common/hold_pad.tcl]
+
+set_propagated_clock [all_clocks]
+balance_clock_tree $::env(SLICE_SLOW_VIEW) BUFx12f_ASAP7_75t_L 25 6 6
+detailed_placement
+
+# The port budgets take their reference register from the balanced tree.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1
-report_clock_latency -digits 1
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 
-# Setup only. The spine's registers spread over some 550 ps of the tree, so
-# hold repair ran out of buffers (RSZ-0060); hold is left to the hold ECO.
-repair_timing_helper -setup
+# Hold repair takes more buffers than the resizer's default share of the
+# design (RSZ-0060 in run top-09).
+repair_timing_helper -max_buffer_percent 50
+pad_input_hold 8 placement
 detailed_placement
 check_placement -verbose
 

@@ -26,6 +26,8 @@ export SCAN_CHAINS = 32 33 34 35
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PRE_RESIZE_TCL = $(UAC_ROOT)/flow/top/resize.tcl
+# Keeps the repair after global route clear of the 320 ps slew limit.
+export SLEW_MARGIN = 10
 export PLACE_DENSITY = 0.40
 
 # The placer's wire-density estimate reads the spine's long, narrow buses as overflow, inflates
