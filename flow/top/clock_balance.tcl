@@ -5,7 +5,7 @@
 # the clock port and, at the highest buffer or clock gate whose every sink is
 # early, puts buffers in series ahead of its input, so that one insertion serves
 # a whole branch. A partition pin counts with the partition's own insertion
-# delay from its slow view, and the target is the latest sink of the first pass.
+# delay from its slow view.
 
 proc slice_insertion {view} {
   set stream [open $view]
@@ -76,23 +76,24 @@ proc clock_balance_node {pin target tolerance step cell pass} {
   if {$latest eq {}} {
     return 0
   }
+  set added 0
   set deficit [expr {$target - $latest}]
   if {$deficit > $tolerance} {
     # Next to the input, so that the parent's wire and load stay as they were
     set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-    set stages [expr {max(1, int($deficit / $step))}]
-    for {set i 0} {$i < $stages} {incr i} {
+    set added [expr {max(1, int($deficit / $step))}]
+    for {set i 0} {$i < $added} {incr i} {
       insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location $location \
         -buffer_name clock_balance_${pass}_[incr ::clock_balance_count]
     }
-    return $stages
+    # The branch below now counts as that much later.
+    set target [expr {$target - $added * $step}]
   }
   if {![clock_node_input $pin]} {
-    return 0
+    return $added
   }
-  set added 0
   foreach child [clock_children $pin] {
     incr added [clock_balance_node $child $target $tolerance $step $cell $pass]
   }
@@ -119,8 +120,10 @@ proc balance_clock_tree {view cell step tolerance passes} {
       clock_latest_below $root
     }
     set values [lsort -real [dict values $::clock_sinks]]
+    # A few sinks far out on one leaf would otherwise set the insertion delay
+    # of the whole tree, so the target is the 99th percentile.
     if {$pass == 1} {
-      set target [lindex $values end]
+      set target [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
     }
     set added 0
     foreach root $roots {
@@ -134,4 +137,97 @@ proc balance_clock_tree {view cell step tolerance passes} {
   }
   estimate_parasitics -placement
   return $::clock_balance_count
+}
+
+# 1 when the net traces back to the clock port through buffers only
+proc clock_net_ungated {net} {
+  while {[$net getBTermCount] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
+}
+
+# Each partition clock pin that cts_pre.tcl took off gets a buffer of its own
+# on the nearest ungated net of the register tree that arrives early enough
+# for the partition's insertion delay, with room for the balance buffers.
+proc attach_partition_clocks {view cell room} {
+  set insertion [slice_insertion $view]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set latest 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set latest [expr {max($latest, [dict get $corners slow] * 1e12)}]
+  }
+  set limit [expr {$latest - $insertion - $room}]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![clock_net_ungated $net]} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    if {![dict exists $times clk slow]} {
+      continue
+    }
+    set arrival [expr {[dict get $times clk slow] * 1e12}]
+    if {$arrival <= $limit} {
+      set box [$inst getBBox]
+      lappend candidates [list $net [$box xMin] [$box yMin] $arrival]
+    }
+  }
+  puts [format "Clock: %d tree nets arrive by %.1f ps at SS" [llength $candidates] $limit]
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if {[$pin getNet] ne "NULL"} {
+      continue
+    }
+    set box [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance 1e18
+    foreach candidate $candidates {
+      lassign $candidate net x y arrival
+      set distance [expr {abs($x - $px) + abs($y - $py)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+    if {$best eq {}} {
+      utl::error FLW 911 "no tree net early enough for [$inst getName]/clk"
+    }
+    lassign $best net x y arrival
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_[$inst getName]]
+    set output [odb::dbNet_create $block clknet_[$inst getName]]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $pin connect $output
+    $buffer setLocation $px $py
+    $buffer setPlacementStatus PLACED
+    puts [format "Clock: %s/clk on %s (%.1f ps at SS), %.1f um away" [$inst getName] [$net getName] \
+      $arrival [expr {double($best_distance) / $dbu}]]
+  }
 }

@@ -3,12 +3,13 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # clock tree
-# The tree builder takes each partition's insertion delay from the
-# max_clock_tree_path of its view, but leaves the spine's registers spread over
-# some 130 ps. POST_CTS_TCL balances the tree by delay against the same view and
-# then repairs timing after the SDC is read again, because the port delays count
-# from the mean arrival once the tree is built.
+# The tree is built for the spine's registers and clock gates alone. After it,
+# each partition's clock pin joins the register tree where the clock arrives
+# early by the partition's insertion delay from its slow view, the tree is
+# balanced by delay, and timing is repaired after the SDC is read again,
+# because the port delays count from the mean arrival once the tree is built.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_L
+export PRE_CTS_TCL = $(UAC_ROOT)/flow/top/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UAC_ROOT)/flow/top/cts_post.tcl
 export TOP_CONSTRAINTS = $(TOP_SDC)

@@ -6,7 +6,8 @@ source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] ../common/hold_pad.tcl]
 
 set_propagated_clock [all_clocks]
-balance_clock_tree $::env(SLICE_SLOW_VIEW) BUFx12f_ASAP7_75t_L 25 6 6
+attach_partition_clocks $::env(SLICE_SLOW_VIEW) BUFx24_ASAP7_75t_L 60
+balance_clock_tree $::env(SLICE_SLOW_VIEW) BUFx12f_ASAP7_75t_L 20 6 5
 detailed_placement
 
 # The port budgets take their reference register from the balanced tree.

@@ -45,7 +45,7 @@ TOP_PLACE_RESULTS := $(addprefix $(TOP_RESULTS)/,3_1_place_gp_skip_io.odb \
   3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb \
   3_place.odb 3_place.sdc)
 
-TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.sha256 flow/top/closing.mk flow/top/cts_post.tcl \
+TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.sha256 flow/top/closing.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
   flow/top/clock_balance.tcl flow/common/hold_pad.tcl
 TOP_CTS_RESULTS := $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
