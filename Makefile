@@ -90,7 +90,8 @@ SLICE_CTS_INPUTS := $(SLICE_RESULTS)/3_place.sha256 flow/slice/closing.mk \
   flow/slice/cts_pre.tcl flow/slice/cts_post.tcl flow/common/hold_pad.tcl $(SLICE_SDC)
 SLICE_CTS_RESULTS := $(addprefix $(SLICE_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
-SLICE_GLOBAL_ROUTE_INPUTS := $(SLICE_RESULTS)/4_cts.sha256 flow/slice/closing.mk
+SLICE_GLOBAL_ROUTE_INPUTS := $(SLICE_RESULTS)/4_cts.sha256 flow/slice/closing.mk flow/slice/grt_post.tcl \
+  flow/common/hold_pad.tcl
 SLICE_GLOBAL_ROUTE_RESULTS := $(addprefix $(SLICE_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
 
 SLICE_ROUTE_INPUTS := $(SLICE_RESULTS)/5_1_grt.sha256 flow/slice/closing.mk

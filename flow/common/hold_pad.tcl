@@ -14,11 +14,13 @@ set ::hold_pad_cells {
   HB4xp67_ASAP7_75t_L 31 82
 }
 
-# The smallest cell that covers NEED, or else the largest that SETUP allows
+# The smallest cell that covers NEED, or else the largest that SETUP allows.
+# Setup keeps 15 ps in hand, because the repair after global route removed
+# cells that had less (run slice-08).
 proc hold_pad_cell {need setup} {
   set choice {}
   foreach {cell hold cost} $::hold_pad_cells {
-    if {$setup >= $cost + 5} {
+    if {$setup >= $cost + 15} {
       set choice [list $cell $hold]
       if {$hold >= $need} {
         break

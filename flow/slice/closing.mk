@@ -22,3 +22,6 @@ export HOLD_SLACK_MARGIN = 5
 # With the HB delay cells free for hold repair, the tree builder's own choice
 # of buffers is pinned to the one it took before.
 export CTS_BUF_LIST = BUFx24_ASAP7_75t_L
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(UAC_ROOT)/flow/slice/grt_post.tcl
