@@ -160,10 +160,12 @@ synchronous to its rising edge, and the block holds no synchronizer.
 The clock enters at the centre of the south edge and one tree, built from
 ``BUFx24`` buffers, runs up the spine. Each partition carries its own tree,
 and its insertion delay stands in its Liberty view as the
-``max_clock_tree_path`` of ``clk``. The top's tree builder reads that value
-and clocks each partition's ``clk`` pin that much ahead of the spine's
-registers, so that the partitions' registers and the spine's are clocked
-together. Registers on port paths must sit within 30 ps of the mean arrival
+``max_clock_tree_path`` of ``clk``. The top's tree is built for the spine's
+registers and clock gates first. Each partition's ``clk`` pin then gets a
+buffer of its own on the branch of that tree that arrives early by the
+partition's insertion delay, and the whole tree is balanced by delay buffers
+ahead of its branches, so that the partitions' registers and the spine's are
+clocked together. Registers on port paths must sit within 30 ps of the mean arrival
 at every corner. The chip should balance the block the same way, clocking
 the ``clk`` pin ahead of its own registers by the insertion delay in
 ``uac_<corner>.lib``. The views are written with a propagated clock and no

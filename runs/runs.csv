@@ -15,3 +15,4 @@ slice-05,2026-12-22,9ebd771,uac_slice,cts,-26.6,-527.9,-2.6,,,57197,12551
 slice-06,2026-12-23,bd0eb33,uac_slice,grt,10.4,0.0,-23.8,0,,54408,12439
 slice-07,2026-12-23,1b753c7,uac_slice,final,1.9,0.0,-23.4,0,12,54408,8113
 top-09,2026-12-23,47722e4,uac,final,-62.1,,-160.7,0,96,14445,
+slice-08,2026-12-23,e55d8cf,uac_slice,final,5.1,0.0,-19.3,0,0,55041,8164

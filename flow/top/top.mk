@@ -101,11 +101,9 @@ top-global-route: top-cts
 	  '$(TOP_GLOBAL_ROUTE_INPUTS)' '$(TOP_GLOBAL_ROUTE_RESULTS)' \
 	  $(TOP_CLOSING_ORFS) do-5_1_grt
 
-# The partition's M6 pins beside its M6 straps (run slice-07) leave about 100
-# markers at its edge that no further iteration of the router clears, at some
-# 90 s an iteration, so the route stops after ten until the partition is routed
-# again with its pins on M4.
-TOP_ROUTE_ITERATIONS ?= 10
+# The router's own limit. Run top-09 stopped at ten, when the partition's M6
+# pins left markers that no iteration cleared; its pins are on M4 since.
+TOP_ROUTE_ITERATIONS ?= 64
 
 top-route: top-global-route
 	@$(STAGE) $(TOP_RESULTS)/5_route.sha256 '$(TOP_SETTINGS) | $(TOP_ROUTE_ITERATIONS)' \
