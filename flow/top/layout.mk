@@ -26,8 +26,9 @@ export SCAN_CHAINS = 32 33 34 35
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7
 export PRE_RESIZE_TCL = $(UAC_ROOT)/flow/top/resize.tcl
-# Keeps the repair after global route clear of the 320 ps slew limit.
-export SLEW_MARGIN = 10
+# Detours in detailed routing took 60 pins of run top-10 past the 320 ps slew
+# limit at SS, with 10% held back at global route, so the top holds back 20%.
+export SLEW_MARGIN = 20
 export PLACE_DENSITY = 0.40
 
 # The placer's wire-density estimate reads the spine's long, narrow buses as overflow, inflates
