@@ -63,8 +63,13 @@ foreach chain $chains {
 
   # scan_in, flop to flop, scan_out
   set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
-  scan_port_buffer $block "scan_in_buffer_$chain" [[$block findBTerm "scan_in\[$chain\]"] getNet] \
-    $previous [flop_location [lindex $order 0 0]]
+  set buffer [scan_port_buffer $block "scan_in_buffer_$chain" [[$block findBTerm "scan_in\[$chain\]"] getNet] \
+    $previous [flop_location [lindex $order 0 0]]]
+  # A delay cell, because scan_in[0] to the first flop missed hold at FF by
+  # 8.2 ps through a BUFx2 in run slice-09 with setup to spare.
+  if {[info exists ::env(SCAN_IN_BUFFER)]} {
+    $buffer swapMaster [[ord::get_db] findMaster $::env(SCAN_IN_BUFFER)]
+  }
   foreach flop $order {
     set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous

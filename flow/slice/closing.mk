@@ -16,8 +16,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SLICE_CONSTRAINTS = $(SLICE_SDC)
 
 # The SRAM's own 50 ps hold check already sits in its view. The margin covers
-# the few ps that flat timing at the top found worse than the block alone.
-export HOLD_SLACK_MARGIN = 5
+# the few ps that flat timing at the top finds worse than the block alone, and
+# the few ps by which routing took SRAM data inputs and scan links below the
+# 5 ps that the repair had left them in run slice-09.
+export HOLD_SLACK_MARGIN = 10
 
 # With the HB delay cells free for hold repair, the tree builder's own choice
 # of buffers is pinned to the one it took before.

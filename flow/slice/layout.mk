@@ -18,6 +18,7 @@ export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_STRIP = 4.0
 export SCAN_PINS_WEST = 1
+export SCAN_IN_BUFFER = HB2xp67_ASAP7_75t_R
 export PRE_IO_PLACEMENT_TCL = $(UAC_ROOT)/flow/slice/pins.tcl
 # Pins on M6 landed across the M6 supply straps at the west edge (two shorts
 # and ten spacing markers in run slice-07), so the horizontal pins use M4.
