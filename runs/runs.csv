@@ -17,3 +17,6 @@ slice-07,2026-12-23,1b753c7,uac_slice,final,1.9,0.0,-23.4,0,12,54408,8113
 top-09,2026-12-23,47722e4,uac,final,-62.1,,-160.7,0,96,14445,
 slice-08,2026-12-23,e55d8cf,uac_slice,final,5.1,0.0,-19.3,0,0,55041,8164
 slice-09,2026-12-23,8ff7ef3,uac_slice,final,14.6,0.0,-8.2,0,0,55009,8159
+slice-10,2026-12-23,4792890,uac_slice,final,16.6,0.0,-13.4,0,0,,8232
+top-10,2026-12-23,a84caee,uac,final,-44.1,,-31.8,0,0,,
+top-11,2026-12-23,4792890,uac,final,-97.5,,-18.1,0,0,,
