@@ -237,23 +237,34 @@ the resized port buffer (``HB3xp67``, 25 ps at FF) leaves -23.8 ps, although
 the pin register sits within 14 ps of the mean. The miss therefore comes from
 the derates and not from the register's place on the tree.
 
-Two steps cover it. Hold repair after the clock tree and at global route may
-use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which stay free after
-synthesis, and one of them replaces three or four ``BUFx2``. What repair
-leaves is taken by the hold ECO on the routed database (``make slice-eco``,
-``flow/slice/eco.mk``). After extraction it puts an ``HB4xp67`` at each load pin whose hold slack at
-FF is below 5 ps, but only where the path has at least 80 ps of setup
-slack at SS, since one ``HB4xp67`` costs about 70 ps there. On an input path
-it takes the place of the two hold buffers in the table above, which brings
-the total to about 210 ps of the 250 ps, so the slice's share still holds.
-An endpoint without that setup slack is left and named in the ECO's log.
-The 5 ps margin covers what flat timing finds worse than the partition
-alone.
+Three steps cover it. Hold repair after the clock tree and at global route
+may use the HB delay cells (``HB1xp67`` to ``HB4xp67``), which stay free after
+synthesis, and one of them replaces three or four ``BUFx2``; the repair keeps
+a margin of 10 ps (``HOLD_SLACK_MARGIN``). Where that repair gives up on an
+input path (RSZ-0064), ``flow/common/hold_pad.tcl`` puts one HB cell at the
+input register's D pin, sized to the hold it lacks, after the tree and again
+after global route, and only where the path keeps 15 ps of setup beyond the
+cell's own cost at SS. The SRAM inputs get the same at global route with a
+margin of 35 ps against the macro's own 50 ps hold check: at FF the flow's
+global-route estimate put 24 ps more delay on an SRAM data path than the
+sign-off extraction after routing (run ``slice-10``, 10.2 ps in the flow and
+-13.4 ps at sign-off), and these paths have over 100 ps of setup to spare.
+Slew is repaired once more after the last delay cell is in, since one hold
+buffer of run ``slice-10`` drove 50 um of wire. On an input path one HB cell
+takes the place of the two hold buffers in the table above, which brings the
+total to about 210 ps of the 250 ps, so the slice's share still holds.
+
+The hold ECO on the routed database (``make slice-eco``, ``flow/slice/eco.mk``,
+off unless ``SLICE_HOLD_ECO=1``) only swaps the threshold voltage of a short
+path's sole drivers (SLVT to LVT to RVT) and reroutes nothing. On the
+databases of runs ``slice-08`` and ``slice-09`` it gained a few ps, so the
+flow leaves it off and the margins above carry hold.
 
 At the top the HB cells stay barred, because on a net with several loads an
-HB cell's slow edge costs more setup than it gives hold. The top's ECO uses
-``BUFx2`` (about 10 ps of hold at FF and 25 ps of setup at SS each) where the
-path has 30 ps of setup to spare. Flat timing at FF then replaces the 0 ps
-bound with the real spine hop on the other side of every slice pin. The
-figures after the ECO and of the flat run are in the run records, see
-``runs/README.rst``.
+HB cell's slow edge costs more setup than it gives hold. Hold repair there
+uses ``BUFx2`` (about 10 ps of hold at FF and 25 ps of setup at SS each) with
+a margin of 15 ps, since sign-off read hold 23 ps worse than the flow on the
+return stations' scan links of run ``top-11``. Flat timing at FF then
+replaces the 0 ps bound with the real spine hop on the other side of every
+slice pin. The figures of each run and of the flat run are in the run
+records, see ``runs/README.rst``.

@@ -31,10 +31,32 @@ proc hold_pad_cell {need setup} {
 }
 
 proc pad_input_hold {margin parasitics {rounds 3}} {
+  return [pad_hold [list -from [all_inputs -no_clocks]] $margin $parasitics input hold_pad $rounds]
+}
+
+# The same for the SRAMs' inputs, whose hold check is the macro's own 50 ps.
+# The flow's wire estimate at global route put 24 ps more delay on an SRAM
+# data path than the sign-off extraction after routing (run slice-10, wd_in[12]
+# at FF: 10.2 ps in the flow, -13.4 ps at sign-off), so these pins take a
+# margin of their own. They have over 100 ps of setup to spare.
+proc pad_macro_hold {margin parasitics {rounds 3}} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x128"]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+      lappend pins $pin
+    }
+  }
+  if {$pins eq {}} {
+    error "pad_macro_hold: no SRAM input pin found"
+  }
+  return [pad_hold [list -to $pins] $margin $parasitics SRAM hold_mem $rounds]
+}
+
+proc pad_hold {selection margin parasitics kind prefix rounds} {
   set total 0
   for {set round 1} {$round <= $rounds} {incr round} {
     estimate_parasitics -$parasitics
-    set paths [find_timing_paths -from [all_inputs -no_clocks] -path_delay min \
+    set paths [find_timing_paths {*}$selection -path_delay min \
       -slack_max $margin -group_path_count 10000 -endpoint_path_count 1]
     # Path ends go stale once timing is updated, so they are read out first.
     set endpoints {}
@@ -52,11 +74,11 @@ proc pad_input_hold {margin parasitics {rounds 3}} {
       }
       set cell [lindex $choice 0]
       insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
-        -buffer_name hold_pad_${round}_$inserted
+        -buffer_name ${prefix}_${round}_$inserted
       incr inserted
     }
-    puts [format "Hold pad: round %d, %d input endpoints under %.1f ps, %d delay cells, %d left for setup" \
-      $round [llength $paths] $margin $inserted $skipped]
+    puts [format "Hold pad: round %d, %d %s endpoints under %.1f ps, %d delay cells, %d left for setup" \
+      $round [llength $paths] $kind $margin $inserted $skipped]
     incr total $inserted
     if {$inserted == 0} {
       break
