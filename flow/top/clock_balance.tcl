@@ -159,6 +159,26 @@ proc clock_net_ungated {net} {
   return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk"}]
 }
 
+# The tree driver to join at (PX, PY), in DBU: the least wire plus WEIGHT um
+# for each ps that it arrives before LIMIT, since the balance must make up
+# that time with delay buffers, whose delay scales from SS to FF unlike the
+# tree's wires. The nearest driver alone put a register of a trial 840 ps
+# early. Returns the candidate {net x y arrival} with its distance appended.
+proc clock_best_candidate {candidates px py limit dbu weight} {
+  set best {}
+  set best_cost 1e18
+  foreach candidate $candidates {
+    lassign $candidate net x y arrival
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    set cost [expr {double($distance) / $dbu + $weight * ($limit - $arrival)}]
+    if {$cost < $best_cost} {
+      set best [concat $candidate $distance]
+      set best_cost $cost
+    }
+  }
+  return $best
+}
+
 # Each partition clock pin that cts_pre.tcl took off gets a buffer of its own
 # on the nearest ungated net of the register tree that arrives early enough
 # for the partition's insertion delay, with room for the balance buffers.
@@ -167,10 +187,20 @@ proc attach_partition_clocks {view cell room} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   estimate_parasitics -placement
-  set latest 0
+  # The balance aims at the 99th percentile of the sinks, so the partitions
+  # do too. With the latest sink instead (1,041 ps, one register at the end of
+  # a long leaf), two partitions of a trial took nets that left them 95 ps
+  # after that target. Among the nets that arrive early enough, the pin takes
+  # a near one that arrives late: a partition joined 450 ps early is padded by
+  # the balance with delay buffers, whose delay scales from SS to FF unlike
+  # the tree's wires, while one joined 300 um away took five repeaters and
+  # ended 150 ps after the target (trials on the views of slice-10).
+  set values {}
   dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
-    set latest [expr {max($latest, [dict get $corners slow] * 1e12)}]
+    lappend values [expr {[dict get $corners slow] * 1e12}]
   }
+  set values [lsort -real $values]
+  set latest [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
   set limit [expr {$latest - $insertion - $room}]
 
   set candidates {}
@@ -205,19 +235,11 @@ proc attach_partition_clocks {view cell room} {
     set box [$pin getBBox]
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best {}
-    set best_distance 1e18
-    foreach candidate $candidates {
-      lassign $candidate net x y arrival
-      set distance [expr {abs($x - $px) + abs($y - $py)}]
-      if {$distance < $best_distance} {
-        set best $candidate
-        set best_distance $distance
-      }
-    }
+    set best [clock_best_candidate $candidates $px $py $limit $dbu 0.5]
     if {$best eq {}} {
       utl::error FLW 911 "no tree net early enough for [$inst getName]/clk"
     }
+    set best_distance [lindex $best 4]
     lassign $best net x y arrival
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_[$inst getName]]
     set output [odb::dbNet_create $block clknet_[$inst getName]]
@@ -230,4 +252,182 @@ proc attach_partition_clocks {view cell room} {
     puts [format "Clock: %s/clk on %s (%.1f ps at SS), %.1f um away" [$inst getName] [$net getName] \
       $arrival [expr {double($best_distance) / $dbu}]]
   }
+}
+
+# Repeaters on long clock wires. The tree builder's leaves over the spine reach
+# sinks 100 to 250 um from their driver (run top-11: 226 ps of slew at TT on
+# one leaf, limit 60, and a return-station flop clocked 130 ps after its
+# neighbour, 18 ps short of hold at FF). From each leaf buffer of the tree
+# builder down, and on the wires to the partitions' clock buffers, each driver
+# whose farthest load lies more than MAX_UM away (Manhattan) gets a repeater
+# toward that load's group, MAX_UM from the driver or halfway, and the walk
+# goes on below the new repeater. Above the leaves the builder buffers the tree
+# itself: repeaters there delayed every sink by 55 to 80 ps at SS in trials,
+# and left the branches up to 110 ps apart at FF once balanced at SS.
+proc clock_pin_location {pin} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc clock_repeat_node {input cell max_um active} {
+  set inst [get_cells -of_objects [get_pins $input]]
+  if {[string match clkbuf_leaf_* [get_full_name $inst]]} {
+    set active 1
+  }
+  set output [get_full_name [get_pins -of_objects $inst -filter "direction == output"]]
+  lassign [clock_pin_location $output] dx dy
+  set added 0
+  for {set round 0} {$round < 32} {incr round} {
+    set far {}
+    set farthest {}
+    set farthest_distance 0
+    foreach load [clock_children $input] {
+      # Above the leaves only the wires to the partitions' clock buffers
+      if {!$active && ![string match clkbuf_u_slice* $load] && ![string match clock_repeat_* $load]} {
+        continue
+      }
+      lassign [clock_pin_location $load] x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $max_um} {
+        lappend far [list $load $x $y]
+        if {$distance > $farthest_distance} {
+          set farthest [list $load $x $y]
+          set farthest_distance $distance
+        }
+      }
+    }
+    if {$far eq {}} {
+      break
+    }
+    # The farthest load's group: the far loads within MAX_UM of it
+    lassign $farthest name fx fy
+    set group {}
+    set sx 0.0
+    set sy 0.0
+    foreach item $far {
+      lassign $item load x y
+      if {abs($x - $fx) + abs($y - $fy) <= $max_um} {
+        lappend group $load
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    set span [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    set step [expr {min($max_um, $span / 2.0)}]
+    set fraction [expr {$span > 0 ? $step / $span : 0}]
+    set location [list [expr {$dx + ($cx - $dx) * $fraction}] [expr {$dy + ($cy - $dy) * $fraction}]]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $group] -location $location \
+      -buffer_name clock_repeat_[incr ::clock_repeat_count]
+    incr added
+  }
+  foreach child [clock_children $input] {
+    if {[clock_node_input $child]} {
+      incr added [clock_repeat_node $child $cell $max_um $active]
+    }
+  }
+  return $added
+}
+
+proc repeat_long_clock_wires {cell max_um} {
+  set ::clock_repeat_count 0
+  set root_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set added 0
+  foreach load [get_pins -of_objects [get_nets [$root_net getName]] -filter "direction == input"] {
+    set name [get_full_name $load]
+    if {[string first / $name] > 0 && [clock_node_input $name]} {
+      incr added [clock_repeat_node $name $cell $max_um 0]
+    }
+  }
+  puts [format "Clock: %d repeaters on clock wires over %.0f um" $added $max_um]
+  return $added
+}
+
+# Registers that the tree builder left far out on a long leaf: more than MARGIN
+# ps after the 99th percentile of the sinks at SS (run top-11 and a trial: an
+# ingress register 220 ps and three trunk registers 60 ps after it, the first
+# 100 ps short of hold at global route). Each such register on an ungated
+# branch moves to the nearest driver of the ungated tree that arrives ROOM ps
+# before that percentile, and the balance then brings it to the target.
+proc rehome_late_sinks {margin room} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  estimate_parasitics -placement
+  set arrivals {}
+  set values {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set value [expr {[dict get $corners slow] * 1e12}]
+    lappend arrivals $pin $value
+    lappend values $value
+  }
+  set values [lsort -real $values]
+  set target [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || ![clock_net_ungated $net]} {
+      continue
+    }
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set block_load 1
+      }
+    }
+    if {$block_load} {
+      continue
+    }
+    set times [::clock_arrival::at_vertex [lindex [[get_pins [$inst getName]/Y] vertices] 0] rise]
+    if {![dict exists $times clk slow]} {
+      continue
+    }
+    set arrival [expr {[dict get $times clk slow] * 1e12}]
+    if {$arrival <= $target - $room} {
+      set box [$inst getBBox]
+      lappend candidates [list $net [$box xMin] [$box yMin] $arrival]
+    }
+  }
+
+  set moved 0
+  foreach {pin value} $arrivals {
+    if {$value <= $target + $margin} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set old [$iterm getNet]
+    if {![clock_net_ungated $old]} {
+      puts [format "Clock: %s %.1f ps at SS, on a gated branch, left" [get_full_name $pin] $value]
+      continue
+    }
+    set box [$iterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best [clock_best_candidate $candidates $px $py [expr {$target - $room}] $dbu 0.5]
+    if {$best eq {}} {
+      puts [format "Clock: %s %.1f ps at SS, no early driver, left" [get_full_name $pin] $value]
+      continue
+    }
+    set best_distance [lindex $best 4]
+    lassign $best net x y arrival
+    $iterm disconnect
+    $iterm connect $net
+    incr moved
+    puts [format "Clock: %s from %.1f ps at SS onto %s (%.1f ps), %.1f um away" [get_full_name $pin] \
+      $value [$net getName] $arrival [expr {double($best_distance) / $dbu}]]
+  }
+  puts [format "Clock: %d registers moved, target %.1f ps at SS" $moved $target]
+  # The moved pins need parasitics again (EST-0104 otherwise).
+  estimate_parasitics -placement
+  return $moved
 }

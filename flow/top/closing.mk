@@ -14,7 +14,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(UAC_ROOT)/flow/top/cts_post.tcl
 export TOP_CONSTRAINTS = $(TOP_SDC)
 export SLICE_SLOW_VIEW = $(SLICE_VIEWS)/uac_slice_slow.lib
-export HOLD_SLACK_MARGIN = 5
+# Sign-off read hold 23 ps worse than the flow's global-route estimate on the
+# return stations' scan links (run top-11), as it did on the partition's SRAM
+# inputs (run slice-10), hence 15 ps in hand.
+export HOLD_SLACK_MARGIN = 15
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = $(UAC_ROOT)/flow/top/grt_post.tcl
 
 # final
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/uac_slice.gds

@@ -10,9 +10,13 @@ attach_partition_clocks $::env(SLICE_SLOW_VIEW) BUFx24_ASAP7_75t_L 60
 # Long clock wires, such as those to the partition pins and to the reset
 # pipeline's far registers, get repeaters before the balance is measured. One
 # leaf of run top-10 reached 207 ps of slew at TT without them. The new
-# partition clock nets need parasitics first (EST-0104 otherwise).
+# partition clock nets need parasitics first (EST-0104 otherwise). Registers
+# far out on a long leaf move to an earlier driver nearby first.
 estimate_parasitics -placement
 repair_clock_nets
+rehome_late_sinks 20 60
+repeat_long_clock_wires BUFx24_ASAP7_75t_L 60
+estimate_parasitics -placement
 balance_clock_tree $::env(SLICE_SLOW_VIEW) BUFx12f_ASAP7_75t_L 20 6 5
 detailed_placement
 

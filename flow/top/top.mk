@@ -49,7 +49,7 @@ TOP_CTS_INPUTS := $(TOP_RESULTS)/3_place.sha256 flow/top/closing.mk flow/top/cts
   flow/top/clock_balance.tcl flow/common/hold_pad.tcl
 TOP_CTS_RESULTS := $(addprefix $(TOP_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 
-TOP_GLOBAL_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.sha256 flow/top/closing.mk
+TOP_GLOBAL_ROUTE_INPUTS := $(TOP_RESULTS)/4_cts.sha256 flow/top/closing.mk flow/top/grt_post.tcl
 TOP_GLOBAL_ROUTE_RESULTS := $(addprefix $(TOP_RESULTS)/,5_1_grt.odb 5_1_grt.sdc route.guide)
 
 TOP_ROUTE_INPUTS := $(TOP_RESULTS)/5_1_grt.sha256 flow/top/closing.mk

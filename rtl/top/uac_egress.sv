@@ -127,11 +127,19 @@ module uac_egress (
   assign held_last = (out_valid & rst_n) ? out_last : fresh_last;
   assign held_data = (out_valid & rst_n) ? out_data : fresh_data;
 
+  // The select stands in a module of its own (uac_egress_select), so that synthesis doesn't
+  // turn the held beat into a load enable with out_ready behind it.
+  logic [132:0] bank_next;
+
+  uac_egress_select u_select (
+    .select (out_ready),
+    .fresh  ({|fresh_keep, fresh_keep, fresh_last, fresh_data}),
+    .held   ({|held_keep, held_keep, held_last, held_data}),
+    .next   (bank_next)
+  );
+
   always_ff @(posedge clk) begin
-    out_valid <= out_ready ? |fresh_keep : |held_keep;
-    out_keep <= out_ready ? fresh_keep : held_keep;
-    out_last <= out_ready ? fresh_last : held_last;
-    out_data <= out_ready ? fresh_data : held_data;
+    {out_valid, out_keep, out_last, out_data} <= bank_next;
   end
 
 endmodule
