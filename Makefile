@@ -35,7 +35,7 @@ help:
 	@echo "make slice-cts           uac_slice clock tree, SRAM clocks on the register tree, timing repair"
 	@echo "make slice-global-route  uac_slice global route with timing repair"
 	@echo "make slice-route         uac_slice detailed route and fill"
-	@echo "make slice-eco           uac_slice hold ECO on the routed database, incremental route"
+	@echo "make slice-eco           uac_slice hold and slew ECO on the routed database, flavor swaps"
 	@echo "make slice-final         uac_slice final database, netlist, SPEF and GDS"
 	@echo "make slice-views         uac_slice hand-off views from the routed database (LEF, Liberty by corner, netlist, SPEF, GDS)"
 	@echo "make slice-report        uac_slice timing, clock tree and cells at SLICE_STAGE (4_cts, 5_1_grt)"
@@ -158,10 +158,10 @@ slice-route: slice-global-route
 	  '$(SLICE_ROUTE_INPUTS)' '$(SLICE_ROUTE_RESULTS)' \
 	  $(SLICE_CLOSING_ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO's incremental detailed route left 1.3 million violations in its first
-# iteration, so it is off until that is understood, and the stage then copies
-# the routed database.
-SLICE_HOLD_ECO ?= 0
+# The ECO swaps threshold-voltage flavors on the routed database, which needs
+# no new routing (flow/common/eco_hold.tcl): slower drivers for hold, faster
+# ones for slew. With SLICE_HOLD_ECO=0 the stage copies the routed database.
+SLICE_HOLD_ECO ?= 1
 
 slice-eco: slice-route
 	@$(STAGE) $(SLICE_ECO_RESULTS)/5_route.sha256 '$(SLICE_SETTINGS) | $(SLICE_HOLD_ECO)' \

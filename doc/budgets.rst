@@ -254,11 +254,14 @@ buffer of run ``slice-10`` drove 50 um of wire. On an input path one HB cell
 takes the place of the two hold buffers in the table above, which brings the
 total to about 210 ps of the 250 ps, so the slice's share still holds.
 
-The hold ECO on the routed database (``make slice-eco``, ``flow/slice/eco.mk``,
-off unless ``SLICE_HOLD_ECO=1``) only swaps the threshold voltage of a short
-path's sole drivers (SLVT to LVT to RVT) and reroutes nothing. On the
-databases of runs ``slice-08`` and ``slice-09`` it gained a few ps, so the
-flow leaves it off and the margins above carry hold.
+The ECO on the routed database (``make slice-eco``, ``flow/slice/eco.mk``,
+``flow/common/eco_hold.tcl``) swaps threshold-voltage flavors only, so it
+reroutes nothing. After its own extraction, each endpoint under 3 ps of hold
+gets the cells that drive it alone swapped one flavor slower (SLVT to LVT to
+RVT) while setup keeps 5 ps, and each driver whose load pins sit within 5% of
+the 320 ps slew limit at SS is swapped one flavor faster while hold keeps its
+3 ps. On the database of run ``slice-11`` it swapped 37 drivers for hold, most
+of them input-register delay cells, and two ``HB4xp67`` hold buffers for slew.
 
 At the top the HB cells stay barred, because on a net with several loads an
 HB cell's slow edge costs more setup than it gives hold. Hold repair there

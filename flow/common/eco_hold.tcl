@@ -1,4 +1,4 @@
-# Hold ECO on the routed database by threshold-voltage swaps alone.
+# Hold and slew ECO on the routed database by threshold-voltage swaps alone.
 # Every cell of ASAP7 has the same layout in each flavor, so a swap from SLVT to
 # LVT or from LVT to RVT slows a cell without touching a wire, and the routed
 # database needs no new routing. An endpoint that still misses hold after
@@ -91,6 +91,77 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
 }
 puts "ECO: $swaps swaps"
+
+# Slew: a pin over the limit less ECO_SLEW_MARGIN percent at the slow corner
+# gets its driver swapped one flavor faster (RVT to LVT to SLVT), as long as
+# hold at the endpoints keeps ECO_HOLD_MARGIN. In run slice-11 four pins of
+# the configuration block sat 4% over the 320 ps limit, each behind an
+# HB4xp67 hold buffer that drives 50 um of wire.
+proc faster {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+
+set slew_limit [expr {320.0 * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+set slew_swaps 0
+for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
+  set changed 0
+  set over 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins [$inst getName]/[[$iterm getMTerm] getName]]]
+      set worst 0
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+        }
+      }
+      if {$worst <= $slew_limit} {
+        continue
+      }
+      incr over
+      set old [$master getName]
+      set new [faster $old]
+      if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+        puts [format "ECO: %s %s drives %.1f ps of slew, no faster flavor" [$inst getName] $old $worst]
+        continue
+      }
+      $inst swapMaster [$db findMaster $new]
+      set hold [get_property [get_pins -of_objects $net -filter "direction == input"] slack_min]
+      set least 1e9
+      foreach value $hold {
+        if {$value < $least} {
+          set least $value
+        }
+      }
+      if {$least < $margin} {
+        $inst swapMaster [$db findMaster $old]
+        puts [format "ECO: %s %s drives %.1f ps of slew, left for hold (%.1f ps)" [$inst getName] $old $worst $least]
+        continue
+      }
+      puts [format "ECO: %s %s -> %s, %.1f ps of slew" [$inst getName] $old $new $worst]
+      incr slew_swaps
+      incr changed
+    }
+  }
+  puts "ECO: slew round $round, $over drivers over [format %.0f $slew_limit] ps"
+  if {$changed == 0} {
+    break
+  }
+}
+puts "ECO: $slew_swaps slew swaps"
 
 puts "ECO: after"
 report_worst_slack -min -digits 1

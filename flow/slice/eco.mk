@@ -1,4 +1,4 @@
-# uac_slice hold ECO on the routed database, over the closing settings
+# uac_slice hold and slew ECO on the routed database, over the closing settings
 
 include $(dir $(lastword $(MAKEFILE_LIST)))closing.mk
 
@@ -7,3 +7,4 @@ include $(dir $(lastword $(MAKEFILE_LIST)))closing.mk
 export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 5
 export ECO_ROUNDS = 4
+export ECO_SLEW_MARGIN = 5
