@@ -1,10 +1,11 @@
 # Slew repaired again once the repair after global route has put in its hold
 # buffers: 25 pins of run top-11 were over 320 ps at SS after routing, worst
 # 374 ps at the end of a 150 um net that a BUFx3 of the placement repair
-# drives, which the flow's estimate had under its 20% margin. Nets over 120 um
-# get a repeater.
+# drives, which the flow's estimate had under its 20% margin. A limit of
+# 120 um on wire length was tried as well: it put in a buffer on one net in
+# 30 and legalised each one alone, and had not ended after 20 minutes.
 estimate_parasitics -global_routing
-repair_design -max_wire_length 120 -slew_margin 30 -cap_margin 20 -verbose
+repair_design -slew_margin 30 -cap_margin 20 -verbose
 
 global_route -start_incremental
 detailed_placement
