@@ -101,7 +101,8 @@ SLICE_ROUTE_RESULTS := $(addprefix $(SLICE_RESULTS)/,5_2_route.odb 5_3_fillcell.
 # from a copy of the routed database.
 SLICE_ECO_VARIANT := $(SLICE_VARIANT)_eco
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/uac_slice/$(SLICE_ECO_VARIANT)
-SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.sha256 flow/slice/closing.mk flow/slice/eco.mk flow/common/eco_hold.tcl
+SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.sha256 flow/slice/closing.mk flow/slice/eco.mk flow/common/eco_hold.tcl \
+  flow/common/eco_extract.tcl
 SLICE_ECO_OUTPUTS := $(addprefix $(SLICE_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 SLICE_FINAL_INPUTS := $(SLICE_ECO_RESULTS)/5_route.sha256 flow/slice/closing.mk
@@ -174,6 +175,8 @@ slice-eco-run:
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/5_eco_in.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/5_eco_in.sdc
 ifeq ($(SLICE_HOLD_ECO),1)
+	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco
 else

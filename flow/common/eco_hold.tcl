@@ -9,8 +9,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_eco.spef
+# extracted by eco_extract.tcl in a session of its own
 read_spef $::env(RESULTS_DIR)/5_eco.spef
 
 set margin $::env(ECO_HOLD_MARGIN)

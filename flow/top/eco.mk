@@ -6,3 +6,4 @@ include $(dir $(lastword $(MAKEFILE_LIST)))closing.mk
 export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 5
 export ECO_ROUNDS = 4
+export ECO_SLEW_MARGIN = 5
