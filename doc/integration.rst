@@ -18,8 +18,10 @@ signed off yet, and ``signoff/pending`` lists what is still open.
 Deliverables
 ------------
 
-Both levels are delivered from their routed databases after the hold ECO
-(``make slice-eco``, ``make top-eco``), through the final stage. The views
+Both levels are delivered from their routed databases after the ECO stage
+(``make slice-eco``, ``make top-eco``), through the final stage. That
+stage swaps cells one threshold-voltage flavor slower for hold and faster
+for slew, with no new routing. The views
 are written one corner a session, because with several corners loaded every
 Liberty view takes the slow clock-to-output. The top is built with the
 partition's views, so ``make slice-views`` comes before ``make top-views``.
@@ -165,7 +167,9 @@ registers and clock gates first. Each partition's ``clk`` pin then gets a
 buffer of its own on the branch of that tree that arrives early by the
 partition's insertion delay, and the whole tree is balanced by delay buffers
 ahead of its branches, so that the partitions' registers and the spine's are
-clocked together. Registers on port paths must sit within 30 ps of the mean arrival
+clocked together. Registers that still arrive more than 20 ps after the 99th
+percentile are moved to an earlier driver nearby, and long leaf wires and
+the wires to the partitions' buffers get ``BUFx24`` repeaters. Registers on port paths must sit within 30 ps of the mean arrival
 at every corner. The chip should balance the block the same way, clocking
 the ``clk`` pin ahead of its own registers by the insertion delay in
 ``uac_<corner>.lib``. The views are written with a propagated clock and no

@@ -112,7 +112,7 @@ top-route: top-global-route
 	  $(TOP_CLOSING_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-TOP_HOLD_ECO ?= 0
+TOP_HOLD_ECO ?= 1
 
 top-eco: top-route
 	@$(STAGE) $(TOP_ECO_RESULTS)/5_route.sha256 '$(TOP_SETTINGS) | $(TOP_HOLD_ECO)' \
