@@ -20,3 +20,7 @@ slice-09,2026-12-23,8ff7ef3,uac_slice,final,14.6,0.0,-8.2,0,0,55009,8159
 slice-10,2026-12-23,4792890,uac_slice,final,16.6,0.0,-13.4,0,0,,8232
 top-10,2026-12-23,a84caee,uac,final,-44.1,,-31.8,0,0,,
 top-11,2026-12-23,4792890,uac,final,-97.5,,-18.1,0,0,,
+top-12,2026-12-23,091fb26,uac,cts,-47.6,,-79.2,,,,
+slice-11,2026-12-23,1be1bdc,uac_slice,final,15.2,0.0,-2.3,0,0,,
+slice-12,2026-12-23,8bf57cf,uac_slice,final,15.2,0.0,3.3,0,0,,8243
+slice-13,2026-12-23,8bf57cf,uac_slice,final,15.2,0.0,3.3,0,0,55889,8243

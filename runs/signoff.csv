@@ -3,15 +3,15 @@ uac_slice,bench_alloc_cycles,66
 uac_slice,bench_cycles,104355
 uac_slice,bench_lost_groups,0
 uac_slice,bench_subcarrier_cycles,8
-uac_slice,cell_area_um2,8232.2
+uac_slice,cell_area_um2,8243.46
 uac_slice,core_area_um2,21443.1
 uac_slice,die_area_um2,21499.1
 uac_slice,excepted_endpoints,0
 uac_slice,exceptions,2
-uac_slice,hold_slack_ns,-0.01341
+uac_slice,hold_slack_ns,0.003265
 uac_slice,period_ns,1
-uac_slice,power_mw,34.5927
-uac_slice,setup_slack_ns,0.016636
+uac_slice,power_mw,34.5946
+uac_slice,setup_slack_ns,0.015209
 uac_slice,synth_cells,50439
 uac_slice,timed_endpoints,35966
-uac_slice,wire_length_um,302524
+uac_slice,wire_length_um,302633

@@ -1,0 +1,27 @@
+top-12: egress select in its own module, clock tree with rehomed sinks and repeaters
+===================================================================================
+
+Built at ``091fb26`` on 8 threads through the clock tree, on the views of
+slice-11. The egress bank now loads through one 133-bit mux in
+``uac_egress_select``, which synthesis keeps as a module, so ``out_ready``
+no longer reaches the bank through an enable and a reset.
+
+The tree builder alone gave an insertion of 720 to 815 ps at SS: some
+180 ps of wire from the clock port to the root, five delay buffers with
+which it balances the clock gates' branches (about 150 ps), and a nine-level
+H-tree up the 964 um die. The balance then aimed at 846 to 867 ps.
+
+After the tree and its repair, the flow reported setup -47.6 ps at SS and
+hold -79.2 ps at FF, with 1,577 hold buffers. Before the repair, setup on
+``out_ready`` was -9.2 ps at SS, while hold on the same path was -79 ps at
+FF. The bank's flops sit at the north edge on wire-heavy clock branches.
+Against the register at the mean arrival, which the balance padded with
+delay buffers, they are clocked about 30 ps early at SS and about 60 ps late
+at FF, because wire delay shrinks far less from SS to FF than cell delay.
+The window of this path is then too narrow for both checks, and a delay on
+the data path trades one for the other. The 5% derate on some 850 ps of
+insertion takes another 40 ps or so from each side.
+
+Not run on this database: global route, routing and every sign-off check.
+The fix for the corner skew, a clock path to the bank made of the same share
+of cells and wire as the reference register's, is still open.
