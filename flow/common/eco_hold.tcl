@@ -138,9 +138,9 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         continue
       }
       $inst swapMaster [$db findMaster $new]
-      set hold [get_property [get_pins -of_objects $net -filter "direction == input"] slack_min]
       set least 1e9
-      foreach value $hold {
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set value [get_property $load slack_min]
         if {$value < $least} {
           set least $value
         }
