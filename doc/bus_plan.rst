@@ -345,10 +345,19 @@ Latency
 Open points
 -----------
 
-* The ``out_ready`` path into the egress bank had 19 ps of slack at
-  placement in ``top-08``, with 650 ps of input delay and a tree to 138
-  flops. It is the tightest path of the top and is watched through the clock
-  tree and routing.
+* The ``out_ready`` path into the egress bank cannot meet setup and hold
+  together with the top's tree of about 870 ps at SS. The derates on the
+  reference register's clock path and on the bank's take about 130 ps from
+  each check, which leaves a window of about 26 ps at SS (run ``top-15``,
+  after the clock tree). A shorter tree is the only lever that widens it,
+  by about 0.3 ps for each ps of insertion.
+* Flat timing (run ``flat-02``) meets setup on every bus at every copy,
+  with 65 ps or more to spare, but misses hold at FF by up to 6.1 ps on the
+  return bus of slices 4 to 7 and on ``scan_out`` of four slices. The top
+  balances each partition to the latest register arrival in its view
+  (364 ps at SS) while the mean of its registers is 321 ps, so the
+  partitions' registers run some 34 ps ahead of the spine's, and every
+  bus launched inside a partition reaches the spine early by that much.
 * A trial global route of the placed top in ``top-08`` put most long
   vertical wires on M3 (26.6% of its resource) and left M7 at 4.0%. The
   closing stages do not steer the buses up, so the broadcast lane on M7 is

@@ -298,8 +298,15 @@ The ingress gets the shorter delay because the FFT sits next to the south
 edge, and the egress the longer one because the MAC framer is across the
 fronthaul corner.
 ``out_ready`` drives the load enable of the egress register bank at its pin
-directly. It is the tightest path at the top (run ``top-08``), so the MAC
-must not take more of the cycle than its 650 ps.
+directly, since a registered ready loses or repeats beats. This path has the
+narrowest window of the block. Its 650 ps of input delay count from the
+register at the mean clock arrival, some 870 ps down the tree at SS, and
+the 5% derates on that register's clock path and on the bank's take some
+130 ps from setup and as much from hold. On the tree of run ``top-15`` that
+left about 26 ps at SS between the shortest path that meets hold and the
+longest that meets setup, and hold at FF asks for more delay than setup at
+SS allows. The path is not met (see ``signoff/pending``), and the MAC must
+not take more of the cycle than its 650 ps.
 
 Timing the block in the chip
 ----------------------------

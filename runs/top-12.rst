@@ -14,14 +14,10 @@ H-tree up the 964 um die. The balance then aimed at 846 to 867 ps.
 After the tree and its repair, the flow reported setup -47.6 ps at SS and
 hold -79.2 ps at FF, with 1,577 hold buffers. Before the repair, setup on
 ``out_ready`` was -9.2 ps at SS, while hold on the same path was -79 ps at
-FF. The bank's flops sit at the north edge on wire-heavy clock branches.
-Against the register at the mean arrival, which the balance padded with
-delay buffers, they are clocked about 30 ps early at SS and about 60 ps late
-at FF, because wire delay shrinks far less from SS to FF than cell delay.
-The window of this path is then too narrow for both checks, and a delay on
-the data path trades one for the other. The 5% derate on some 850 ps of
-insertion takes another 40 ps or so from each side.
+FF, so a delay on the data path trades one check for the other. The cause
+was first put down to skew between the bank and the reference register
+across corners. The single-corner measurement of ``top-15`` shows instead
+that the bank sits within a few ps of the mean at both corners and that the
+derates on both clock paths close the window.
 
 Not run on this database: global route, routing and every sign-off check.
-The fix for the corner skew, a clock path to the bank made of the same share
-of cells and wire as the reference register's, is still open.
