@@ -26,7 +26,9 @@ set m7_pitch 10.8
 set m7_offset [expr {fmod($centre - $core_x - ($m7_width + $m7_spacing + $m7_pitch) / 2 + 100 * $m7_pitch, $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset $m7_offset -snap_to_grid
-add_pdn_connect -grid top -layers {M2 M7}
+# The stacked vias from the rails to M7 take V6 cuts 34 nm apart at the default pitch, and the
+# deck wants 45 nm (V6.S.1-2-3, 61,205 markers at sign-off in run top-15).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 
 # mesh
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.72 -pitch 8.64 -offset 2.16
