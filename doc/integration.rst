@@ -167,7 +167,11 @@ registers and clock gates first. Each partition's ``clk`` pin then gets a
 buffer of its own on the branch of that tree that arrives early by the
 partition's insertion delay, and the whole tree is balanced by delay buffers
 ahead of its branches, so that the partitions' registers and the spine's are
-clocked together. Registers that still arrive more than 20 ps after the 99th
+clocked together. The insertion counted for a partition is the
+``max_clock_tree_path`` of its view (364 ps at SS), the latest of its
+registers, while their mean is 321 ps, so the partitions' registers run
+some 34 ps ahead of the spine's (run ``flat-02``). Registers that still
+arrive more than 20 ps after the 99th
 percentile are moved to an earlier driver nearby, and long leaf wires and
 the wires to the partitions' buffers get ``BUFx24`` repeaters. Registers on port paths must sit within 30 ps of the mean arrival
 at every corner. The chip should balance the block the same way, clocking
