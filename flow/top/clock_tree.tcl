@@ -18,8 +18,12 @@ set ::clock_tree(finals) {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_7
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set ::clock_tree(branches) {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+# No DC gate: their enable setup at SS is 74 to 94 ps against 44 to 54 ps for the others,
+# which the egress bank's gate, enabled by the late out_ready, can't spare (run top-18:
+# 2.2 ps of slack at global route with ICGx6p67DC), and the one DRC marker of top-17 lay
+# over an ICGx6p67DC.
 set ::clock_tree(gates) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+  ICGx5_ASAP7_75t_L}
 set ::clock_tree(entry_pitch) 64.0
 set ::clock_tree(trunk_pitch) 130.0
 set ::clock_tree(tap_half) 130.0

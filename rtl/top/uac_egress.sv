@@ -29,41 +29,50 @@ module uac_egress (
   logic [1:0]       skid_count;
 
   // skid control
-  logic load;
-  logic buffered;
-  logic incoming;
-  logic push;
-  logic pop;
-  logic [1:0] next_count;
+  // The next state of the control is built from registers for both values of out_ready, and
+  // out_ready only selects between the two in a module that synthesis keeps whole
+  // (uac_egress_select), so the late ready passes one mux to these five flops. While the bank
+  // is empty it loads whatever out_ready is, so both candidates are then the loading one.
+  logic       load;
+  logic       buffered;
+  logic       incoming;
+  logic [4:0] state_load;
+  logic [4:0] state_stall;
+  logic [4:0] state_next;
 
   assign load = out_ready | ~out_valid;
   assign buffered = skid_count != 2'd0;
   assign incoming = |lane_keep;
-  assign pop = load & buffered;
-  assign push = incoming & (buffered | ~load);
-  assign next_count = skid_count + 2'(push) - 2'(pop);
+
+  // {skid_write, skid_read, skid_count, lane_ready} after a cycle that pushes and pops as given.
+  // The merge sends one more word after ready falls, so ready stays high only while the buffer
+  // can take that word as well as one already on its way. The merge is held in reset for
+  // longer than lane_ready takes to settle, so lane_ready has no reset.
+  function automatic logic [4:0] skid_next(input logic push, input logic pop, input logic reset_n,
+                                           input logic write, input logic read,
+                                           input logic [1:0] count, input logic ready);
+    logic [1:0] next;
+    next = count + 2'(push) - 2'(pop);
+    skid_next[4] = reset_n & (write ^ push);
+    skid_next[3] = reset_n & (read ^ pop);
+    skid_next[2:1] = reset_n ? next : 2'd0;
+    skid_next[0] = (next == 2'd0) | ((next == 2'd1) & ~ready);
+  endfunction
+
+  assign state_load = skid_next(incoming & buffered, buffered, rst_n, skid_write, skid_read,
+                                skid_count, lane_ready);
+  assign state_stall = out_valid ? skid_next(incoming, 1'b0, rst_n, skid_write, skid_read,
+                                             skid_count, lane_ready) : state_load;
+
+  uac_egress_select #(.WIDTH(5)) u_select (
+    .select (out_ready),
+    .fresh  (state_load),
+    .held   (state_stall),
+    .next   (state_next)
+  );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      skid_write <= 1'b0;
-      skid_read <= 1'b0;
-      skid_count <= '0;
-    end else begin
-      if (push) begin
-        skid_write <= ~skid_write;
-      end
-      if (pop) begin
-        skid_read <= ~skid_read;
-      end
-      skid_count <= next_count;
-    end
-  end
-
-  // The merge sends one more word after ready falls, so ready stays high only while the
-  // buffer can take that word as well as one already on its way. The merge is held in reset
-  // for longer than this register takes to settle, so it has no reset.
-  always_ff @(posedge clk) begin
-    lane_ready <= (next_count == 2'd0) | ((next_count == 2'd1) & ~lane_ready);
+    {skid_write, skid_read, skid_count, lane_ready} <= state_next;
   end
 
   // The entry at the write pointer is free whenever a word can arrive, so it takes every
@@ -102,17 +111,17 @@ module uac_egress (
   assign source_data = buffered ? skid_data[skid_read] : lane_data;
 
   // output bank
-  // Both candidates for the bank are built from registers, and out_ready only selects between
-  // them, so the late ready passes one mux after its buffer tree. The reset comes from the
-  // north register of the reset pipeline, like the merge's, because the port rst_n is 750 um
-  // away on the south edge. It clears the bank through both candidates, so every lane word
-  // reads zero in reset.
-  logic [1:0]   held_keep;
-  logic [1:0]   held_last;
-  logic [127:0] held_data;
+  // The bank loads whenever out_ready is high, or it is empty, or the design is in reset. The
+  // load enable is taken by a clock gate placed at the bank, so the late out_ready reaches one
+  // enable pin through one gate, instead of a buffer tree to a select at each of the 133 flops
+  // (run top-17: setup -69.6 ps at SS on that tree, against a window of about 210 ps). The reset
+  // comes from the north register of the reset pipeline, like the merge's, because the port
+  // rst_n is 750 um away on the south edge. It clears the bank through the fresh beat, so
+  // every lane word reads zero in reset.
   logic [1:0]   fresh_keep;
   logic [1:0]   fresh_last;
   logic [127:0] fresh_data;
+  logic         bank_clk;
 
   assign fresh_keep = rst_n ? source_keep : 2'b00;
   assign fresh_last = source_last & fresh_keep;
@@ -123,23 +132,15 @@ module uac_egress (
     end
   end
 
-  assign held_keep = (out_valid & rst_n) ? out_keep : fresh_keep;
-  assign held_last = (out_valid & rst_n) ? out_last : fresh_last;
-  assign held_data = (out_valid & rst_n) ? out_data : fresh_data;
-
-  // The select stands in a module of its own (uac_egress_select), so that synthesis doesn't
-  // turn the held beat into a load enable with out_ready behind it.
-  logic [132:0] bank_next;
-
-  uac_egress_select u_select (
-    .select (out_ready),
-    .fresh  ({|fresh_keep, fresh_keep, fresh_last, fresh_data}),
-    .held   ({|held_keep, held_keep, held_last, held_data}),
-    .next   (bank_next)
+  uac_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
   );
 
-  always_ff @(posedge clk) begin
-    {out_valid, out_keep, out_last, out_data} <= bank_next;
+  always_ff @(posedge bank_clk) begin
+    {out_valid, out_keep, out_last, out_data} <= {|fresh_keep, fresh_keep, fresh_last, fresh_data};
   end
 
 endmodule
