@@ -25,11 +25,10 @@ check() {
 }
 
 # The command's verdict is its last line. Only SIGNOFF PASS is signed off.
-level() {
+verdict() {
   local name="$1"
-  signoff run "signoff/$name.toml" -j "$cores" >"$log/signoff-$name.log" 2>&1
   local verdict
-  verdict=$(tail -n 1 "$log/signoff-$name.log")
+  verdict=$(tail -n 1 "$log/signoff-$name.log" 2>/dev/null)
   if [ "$verdict" = "SIGNOFF PASS" ]; then
     results+=("pass  signoff $name")
   else
@@ -42,8 +41,26 @@ level() {
 check bumps-current bash -c "openroad -python -exit scripts/bumps.py \
   build/flow/uac/results/asap7/uac/base/2_floorplan.odb $log/uac_bumps.toml && cmp $log/uac_bumps.toml signoff/uac_bumps.toml"
 
-level uac_slice
-level uac
+# Both levels and flat timing side by side: the partition at 4 threads, the top
+# at SIGNOFF_CORES and flat timing at its own two jobs.
+signoff run signoff/uac_slice.toml -j 4 >"$log/signoff-uac_slice.log" 2>&1 &
+slice_run=$!
+signoff run signoff/uac.toml -j "$cores" >"$log/signoff-uac.log" 2>&1 &
+top_run=$!
+make --no-print-directory flat >"$log/flat-timing.log" 2>&1 &
+flat_run=$!
+wait $slice_run
+verdict uac_slice
+wait $top_run
+verdict uac
+wait $flat_run
+flat_status=$?
+if [ $flat_status -eq 0 ]; then
+  results+=("pass  flat-timing")
+else
+  results+=("FAIL  flat-timing (status $flat_status, $log/flat-timing.log)")
+  failed=1
+fi
 
 check floorplan-slice openroad -python -exit scripts/check_floorplan.py "$slice_final/6_final.odb" \
   --synth build/flow/uac_slice/results/asap7/uac_slice/base/1_synth.odb
@@ -52,7 +69,6 @@ check floorplan-top openroad -python -exit scripts/check_floorplan.py "$top_fina
 check slvt openroad -python -exit scripts/check_vt.py "$slice_final/6_final.odb" "$top_final/6_final.odb"
 check ir-split python3 scripts/check_ir.py
 check scan-shift bash tests/scan/run.sh "$slice_final/6_final.odb" "$top_final/6_final.odb"
-check flat-timing make --no-print-directory flat
 check bus-layers make --no-print-directory bus-layers
 check gds-hierarchy bash -c "\"\${PYTHON_EXE:-python3}\" scripts/check_gds_hierarchy.py build/flow/uac/results/asap7/uac/base_eco/6_final.gds"
 check clock-report make --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final
