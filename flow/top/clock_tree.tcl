@@ -18,12 +18,19 @@ set ::clock_tree(finals) {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_7
   BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 set ::clock_tree(branches) {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
   BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-# No DC gate: their enable setup at SS is 74 to 94 ps against 44 to 54 ps for the others,
-# which the egress bank's gate, enabled by the late out_ready, can't spare (run top-18:
-# 2.2 ps of slack at global route with ICGx6p67DC), and the one DRC marker of top-17 lay
-# over an ICGx6p67DC.
 set ::clock_tree(gates) {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L
-  ICGx5_ASAP7_75t_L}
+  ICGx5_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx8DC_ASAP7_75t_L}
+# Gates whose enable is late take the fastest gate without DC, since the DC
+# gates' enable setup at SS is 74 to 94 ps against 41 to 54 ps for the others
+# (run top-18: the egress bank's gate, enabled by out_ready, had 2.2 ps of slack
+# at global route as ICGx6p67DC). Such a gate is slower than the gates that it
+# would otherwise match (up to 98 ps against about 45 ps at SS on a merge gate's
+# load, run top-19), so it drives a branch of its own, whose chain the branch
+# count sets. Barring the DC gates from every gate instead left gated registers
+# 22.6 ps after the ungated ones at SS and port registers up to 38.5 ps before
+# the mean (top-19, after the tree).
+set ::clock_tree(late_enable) {u_egress/u_bank_gate/u_cell}
+set ::clock_tree(late_enable_gates) {ICGx5_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L}
 set ::clock_tree(entry_pitch) 64.0
 set ::clock_tree(trunk_pitch) 130.0
 set ::clock_tree(tap_half) 130.0
@@ -325,7 +332,19 @@ proc build_top_clock_tree {views} {
   }
   set index 0
   dict for {tap items} $by_tap {
-    foreach part [ct_split $items 1000000 $::clock_tree(region_span)] {
+    set parts {}
+    set shared {}
+    foreach item $items {
+      if {[lsearch -exact $::clock_tree(late_enable) [[lindex $item 0] getName]] >= 0} {
+        lappend parts [list $item]
+      } else {
+        lappend shared $item
+      }
+    }
+    if {[llength $shared]} {
+      set parts [concat $parts [ct_split $shared 1000000 $::clock_tree(region_span)]]
+    }
+    foreach part $parts {
       lassign [ct_centre $part] x y
       set net [ct_buffer $::clock_tree(buffer) NULL $x $y clock_region]
       set driver [ct_driver $net]
@@ -514,7 +533,20 @@ proc size_clock_gates {} {
   set gates {}
   set buffers {}
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[lsearch -exact $::clock_tree(late_enable) [$inst getName]] >= 0} {
+      set best {}
+      set best_delay 1e9
+      foreach name $::clock_tree(late_enable_gates) {
+        $inst swapMaster [$db findMaster $name]
+        set delay [ct_driver_delay $inst slow]
+        if {$delay < $best_delay} {
+          set best $name
+          set best_delay $delay
+        }
+      }
+      $inst swapMaster [$db findMaster $best]
+      puts [format "Clock: %s as %s on a branch of its own, %.1f ps at SS" [$inst getName] $best $best_delay]
+    } elseif {[string match ICG* [[$inst getMaster] getName]]} {
       lappend gates $inst
     } elseif {[string match clock_branch_* [$inst getName]]} {
       lappend buffers $inst

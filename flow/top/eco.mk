@@ -7,3 +7,6 @@ export ECO_HOLD_MARGIN = 3
 export ECO_SETUP_MARGIN = 5
 export ECO_ROUNDS = 4
 export ECO_SLEW_MARGIN = 5
+
+# Routing ECO (eco_route.tcl): sites tried, in turn, for a cell at a DRC marker
+export TOP_DRC_SHIFTS = 2 -2 4 -4 6 -6

@@ -61,7 +61,8 @@ TOP_ROUTE_RESULTS := $(addprefix $(TOP_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 
 # from a copy of the routed database.
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/uac/base_eco
 TOP_ECO_INPUTS := $(TOP_RESULTS)/5_route.sha256 flow/top/closing.mk flow/top/eco.mk flow/common/eco_hold.tcl \
-  flow/common/eco_extract.tcl flow/top/eco_launch.tcl
+  flow/common/eco_extract.tcl flow/top/eco_launch.tcl flow/top/eco_route.tcl flow/common/hold_pad.tcl \
+  flow/top/drc_markers.txt
 TOP_ECO_OUTPUTS := $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 TOP_FINAL_INPUTS := $(TOP_ECO_RESULTS)/5_route.sha256 flow/top/closing.mk $(SLICE_VIEWS)/uac_slice.gds
@@ -134,6 +135,9 @@ ifeq ($(TOP_HOLD_ECO),1)
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/eco_launch.tcl RUN_LOG_NAME_STEM=5_eco_launch
+	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	  RUN_SCRIPT=$(ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
+	  TOP_DRC_MARKERS=$(ROOT)/flow/top/drc_markers.txt
 else
 	cp $(TOP_RESULTS)/5_route.odb $(TOP_ECO_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_ECO_RESULTS)/5_route.sdc
