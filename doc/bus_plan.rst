@@ -609,8 +609,11 @@ Egress
 The egress bank sits right above the merge strip. Its two lanes of 65 bits
 take words from the merge's lane registers, and its registered ready goes back
 to the merge, each hop under 60 um north-south and up to 125 um across the
-strip. ``out_ready`` drives the load enable of the 138 bank flops straight from
-its pin, 15 um away, through one buffer tree.
+strip. ``out_ready`` drives the load enable of the 133 bank flops from its pin
+through an input buffer and two gates to the enable of the clock gate over the
+bank's leaves, and selects the next state of the five skid-control flops in a
+kept module (``uac_egress_select``), since ``top-19``. Before, a buffer tree
+took it to a select at each bank flop, which missed setup at SS.
 
 Feedthrough
 ~~~~~~~~~~~

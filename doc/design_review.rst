@@ -33,7 +33,10 @@ First review
        ready 0, 1 sent one twice.
      - high
      - ``out_ready`` drives the load enable of the egress register bank
-       directly. The skid buffer and the registered ready face the merge.
+       directly, through the clock gate that stands over the bank's leaves
+       (since ``top-19``; a select at each bank flop before), and selects
+       the skid control's next state. The skid buffer and the registered
+       ready face the merge.
      - ``stall`` with random ready, single-cycle dips and long stalls, and
        func timing of the ``out_ready`` path at SS
    * - R3

@@ -737,42 +737,42 @@ report by module.
      - ``uac_ingress``
      - 1
      - 265
-     - 2.3%
+     - 2.5%
    * - Trunk station
      - ``uac_trunk_station``
      - 1
      - 264
-     - 2.3%
+     - 2.5%
    * - Pair tap
      - ``uac_pair_tap``
      - 4
      - 1,063
-     - 9.3%
+     - 9.9%
    * - Scan station
      - ``uac_scan_station``
      - 5
      - 256
-     - 2.2%
+     - 2.4%
    * - Return station
      - ``uac_return_station``
      - 8
      - 1,072
-     - 9.4%
+     - 10.0%
    * - Section merge
      - ``uac_merge``
      - 1
-     - 6,469
-     - 56.5%
+     - 6,455
+     - 60.3%
    * - Egress bank and skid buffer
      - ``uac_egress``
      - 1
-     - 1,756
-     - 15.3%
+     - 1,316
+     - 12.3%
    * - Egress select
      - ``uac_egress_select``
      - 1
-     - 295
-     - 2.6%
+     - 11
+     - 0.1%
    * - Spine glue
      - ``uac``
      - 1
@@ -781,17 +781,18 @@ report by module.
    * - Total
      -
      -
-     - 11,451
+     - 10,713
      -
    * - Flow's count
      -
      -
-     - not available
+     - 10,713
      -
 
-The partition's total is the count that the flow reports for the same RTL.
-The top's flow count was not available for this build, and run ``top-15``
-counted 11,451 cells after synthesis on the same spine RTL.
+Each level's total is the count that the flow reports for the same RTL. The
+spine came to 11,451 cells before the egress bank took its load enable from
+a clock gate (``top-18``), which replaced a select at each of the 133 bank
+flops.
 
 The first plan estimated a partition at 24,000 cells and the spine at
 10,000, and its allocator by search at 5,500. Synthesis gives 50,442 and
@@ -833,7 +834,7 @@ the list says what makes each one large:
 * At the top the section merge (6,469 cells) is more than half the spine,
   because it holds eight 64-bit descriptor slots and two lane buffers of
   eight 65-bit entries, 1,842 flops.
-* The egress bank and its skid buffer (1,756 cells) hold the output beat
+* The egress bank and its skid buffer (1,316 cells) hold the output beat
   and two skid entries, 402 flops.
 * The pair taps, return stations, trunk station and ingress register are a
   register stage each on their bus, about two cells a bit.
