@@ -1,5 +1,11 @@
 # Routing ECO on the routed top, after the flavour swaps of eco_hold.tcl and
-# eco_launch.tcl, for what no swap reaches:
+# eco_launch.tcl:
+# * a path under ECO_SETUP_SWAP_MARGIN of setup at SS has its cells swapped
+#   one flavour faster, as long as every path through each keeps the hold
+#   margin (a long scan link through the placement repair's RVT buffers
+#   missed setup by 17.3 ps at sign-off in run top-20, where the flow's
+#   extraction gave it more);
+# and for what no swap reaches:
 # * a flop-to-flop link (a scan link) that still misses hold at FF gets a
 #   delay cell at its endpoint pin, the smallest that covers the miss within
 #   the setup it has (hold_pad.tcl's cells);
@@ -22,6 +28,62 @@ set units [$block getDbUnitsPerMicron]
 set reach [expr {round(0.5 * $units)}]
 set margin $::env(ECO_HOLD_MARGIN)
 set touched [dict create]
+set db [ord::get_db]
+
+
+# setup by flavour swaps
+proc faster {name} {
+  foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+    if {[string match *$from $name]} {
+      return [string range $name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+set setup_margin $::env(ECO_SETUP_SWAP_MARGIN)
+set swaps 0
+foreach round {1 2 3} {
+  set paths [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 1000 -endpoint_path_count 1 -corner slow]
+  set cells {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $cell] getMaster]
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      dict set cells [get_full_name $cell] [get_full_name $pin]
+    }
+  }
+  set changed 0
+  dict for {name pin} $cells {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set old [[$inst getMaster] getName]
+    set new [faster $old]
+    if {$new eq "" || [$db findMaster $new] eq "NULL"} {
+      continue
+    }
+    $inst swapMaster [$db findMaster $new]
+    if {[get_property [get_pins $pin] slack_min] < $margin} {
+      $inst swapMaster [$db findMaster $old]
+      continue
+    }
+    incr changed
+  }
+  incr swaps $changed
+  puts [format "ECO: setup round %d, %d paths under %.1f ps at SS, %d cells one flavour faster" \
+    $round [llength $paths] $setup_margin $changed]
+  if {$changed == 0} {
+    break
+  }
+}
+puts "ECO: $swaps setup swaps"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 proc touch_nets {inst} {
   foreach iterm [$inst getITerms] {
@@ -43,13 +105,20 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
   set net [get_nets -of_objects $end]
   set drivers [get_pins -of_objects $net -filter "direction == output"]
   if {[llength $drivers] == 1 && [get_full_name [get_cells -of_objects $drivers]] eq [get_full_name [get_cells -of_objects $start]]} {
-    lappend links [get_full_name $end] [get_property $path slack]
+    lappend links [list [get_full_name $end] [get_property $path slack] [get_property $end slack_max]]
   }
 }
+# The swaps above need no routing and are timed with the extracted
+# parasitics. The incremental route starts ahead of the edits below, or the
+# nets that they make get no guide and stay unrouted (run top-20); once it
+# has started, a changed net is timed from its global route estimate.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
 set inserted 0
 set new_cells {}
-foreach {name hold} $links {
-  set setup [get_property [get_pins $name] slack_max]
+foreach link $links {
+  lassign $link name hold setup
   set choice [hold_pad_cell [expr {$margin - $hold}] $setup]
   if {$choice eq {}} {
     puts [format "ECO: %s misses hold by %.1f ps, no delay cell within its setup (%.1f ps)" $name $hold $setup]
@@ -161,6 +230,7 @@ foreach marker $markers {
 
 if {$inserted == 0 && [llength $markers] == 0} {
   puts "ECO: nothing to route"
+  global_route -end_incremental
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
   exit
@@ -182,8 +252,6 @@ if {$inserted} {
 }
 check_placement -verbose
 
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
 dict for {name flag} $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
