@@ -59,19 +59,24 @@ foreach round {1 2 3} {
       dict set cells [get_full_name $cell] [get_full_name $pin]
     }
   }
-  set changed 0
+  # A cell is swapped only where every path through it has the hold margin
+  # and 10 ps more, read before any swap: a swap taken back in the same
+  # session left the timer's state broken (a worst setup of -1495.4 ps and
+  # then a crash in run top-20).
+  set chosen {}
   dict for {name pin} $cells {
     set inst [sta::sta_to_db_inst [get_cells $name]]
-    set old [[$inst getMaster] getName]
-    set new [faster $old]
+    set new [faster [[$inst getMaster] getName]]
     if {$new eq "" || [$db findMaster $new] eq "NULL"} {
       continue
     }
-    $inst swapMaster [$db findMaster $new]
-    if {[get_property [get_pins $pin] slack_min] < $margin} {
-      $inst swapMaster [$db findMaster $old]
-      continue
+    if {[get_property [get_pins $pin] slack_min] >= $margin + 10.0} {
+      lappend chosen $inst $new
     }
+  }
+  set changed 0
+  foreach {inst new} $chosen {
+    $inst swapMaster [$db findMaster $new]
     incr changed
   }
   incr swaps $changed
@@ -94,18 +99,22 @@ proc touch_nets {inst} {
   }
 }
 
-# hold at flop-to-flop links
-set links {}
+# hold at flop-to-flop links; the path ends are read out before any other
+# query, since they go stale once timing is updated
+set ends {}
 foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_count 10000 -endpoint_path_count 1] {
-  set start [get_property $path startpoint]
-  set end [get_property $path endpoint]
-  if {[get_property $start is_port] || [get_property $end is_port]} {
+  lappend ends [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]
+}
+set links {}
+foreach {start end slack} $ends {
+  if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
     continue
   }
-  set net [get_nets -of_objects $end]
-  set drivers [get_pins -of_objects $net -filter "direction == output"]
-  if {[llength $drivers] == 1 && [get_full_name [get_cells -of_objects $drivers]] eq [get_full_name [get_cells -of_objects $start]]} {
-    lappend links [list [get_full_name $end] [get_property $path slack] [get_property $end slack_max]]
+  set drivers [get_pins -of_objects [get_nets -of_objects [get_pins $end]] -filter "direction == output"]
+  if {[llength $drivers] == 1 && [get_full_name [get_cells -of_objects $drivers]] eq \
+      [get_full_name [get_cells -of_objects [get_pins $start]]]} {
+    lappend links [list $end $slack [get_property [get_pins $end] slack_max]]
   }
 }
 # The swaps above need no routing and are timed with the extracted
