@@ -275,12 +275,12 @@ records, see ``runs/README.rst``.
 Since run ``top-16`` the top's clock is built as a structure (see
 ``doc/integration.rst``), and each partition joins it at its registers'
 mean arrival from its own pin (289.1 ps at SS, 224.5 ps at TT, 188.0 ps at
-FF, written beside its views). On the routed ``top-17`` the partitions'
-registers sit 1.4 ps ahead of the spine's at SS and 13.3 ps behind at FF,
-and flat timing (``flat-03``) leaves every slice pin at least 15.3 ps of
-hold at FF and 288 ps of setup at SS, so the 0 ps bound above holds with
-room at every copy. The flow's repair needed 3 hold buffers at the top,
-against 3,611 on the stock tree of ``top-15``. On ``top-17`` the flow's own
-extraction read the worst hold at 4.6 ps and sign-off at 4.4 ps, so the
-15 ps margin of the top's repair is now more than the difference between
-the two, and it is kept until a run shows a path where they part further.
+FF, written beside its views). On the routed ``top-20`` the partitions'
+registers sit 6.1 ps ahead of the spine's at SS and 10.0 ps behind at FF,
+and flat timing (``flat-04``) leaves every slice pin at least 14.7 ps of
+hold at FF and 298 ps of setup at SS, so the 0 ps bound above holds with
+room at every copy. The flow's repair after global route put in 119 hold
+buffers in ``top-20``. On
+``top-20`` the flow's own extraction read the worst hold at 0.4 ps and
+sign-off at 1.2 ps, so the 15 ps margin of the top's repair is more than
+the difference between the two, and it is kept until a run shows a path where they part further.

@@ -179,303 +179,303 @@ belongs to the register and is not counted.
    * - broadcast
      - in_* pins to ingress register
      - 132
-     - 1,320.0
-     - 1,769.5
-     - 1,371.2
-     - 781.6
-     - 321.2
-     - 437.4
-     - 14.6% on M7
-     - 7.18
-     - 8
+     - 1,515.5
+     - 2,010.5
+     - 1,831.8
+     - 1,193.6
+     - 476.4
+     - 572.9
+     - 15.2% on M7
+     - 7.96
+     - 9
    * - broadcast
      - ingress register to trunk station
      - 132
-     - 3,201.7
-     - 40,915.9
-     - 683.1
-     - 8,566.8
-     - 43.4
-     - 685.2
-     - 1.4% on M7
-     - 3.18
-     - 5
+     - 3,560.4
+     - 40,306.5
+     - 1,261.9
+     - 9,268.3
+     - 62.0
+     - 570.2
+     - 1.1% on M7
+     - 3.49
+     - 6
    * - broadcast
      - trunk station to pair taps
      - 132
-     - 5,243.2
-     - 73,982.7
-     - 1,260.3
-     - 11,232.3
-     - 8.0
-     - 99.4
-     - 0.1% on M7
-     - 3.23
-     - 8
+     - 6,436.8
+     - 75,513.9
+     - 1,336.6
+     - 9,770.9
+     - 16.9
+     - 194.5
+     - 0.2% on M7
+     - 3.85
+     - 9
    * - broadcast
      - pair tap to bc_* pins
      - 520
-     - 1,361.9
-     - 6,128.2
-     - 21,116.1
-     - 134.8
-     - 9.5
-     - 69.3
-     - 1.1% on M7
+     - 1,834.0
+     - 5,097.6
+     - 21,006.8
+     - 68.6
+     - 8.0
+     - 0.0
+     - 0.0% on M7
      - 0.00
      - 0
    * - broadcast
      - all hops
      - 916
-     - 11,126.8
-     - 122,796.3
-     - 24,430.7
-     - 20,715.5
-     - 382.1
-     - 1,291.3
+     - 13,346.9
+     - 122,928.6
+     - 25,437.0
+     - 20,301.3
+     - 563.2
+     - 1,337.6
      - 0.9% on M7
-     - 1.70
-     - 8
+     - 1.96
+     - 9
    * - return
      - ret_* pins to return station
      - 528
-     - 4,153.5
-     - 104,079.2
-     - 2,614.0
-     - 9,325.9
+     - 4,863.3
+     - 102,591.1
+     - 2,805.1
+     - 11,658.8
      - 0.0
      - 0.0
-     - 8.2% on M5
-     - 1.53
-     - 4
+     - 10.2% on M5
+     - 1.76
+     - 5
    * - return
      - return station to merge
      - 528
-     - 10,294.6
-     - 88,967.9
-     - 3,096.8
-     - 19,631.6
-     - 2.1
-     - 7.9
-     - 18.1% on M5
-     - 1.96
+     - 10,358.6
+     - 88,746.6
+     - 2,790.5
+     - 19,025.9
+     - 31.1
+     - 13.4
+     - 17.7% on M5
+     - 2.01
      - 5
    * - return
      - all hops
      - 1,056
-     - 14,448.2
-     - 193,047.0
-     - 5,710.8
-     - 28,957.5
-     - 2.1
-     - 7.9
-     - 13.0% on M5
-     - 1.86
+     - 15,221.9
+     - 191,337.7
+     - 5,595.6
+     - 30,684.7
+     - 31.1
+     - 13.4
+     - 13.8% on M5
+     - 1.95
      - 5
    * - credit
      - merge to return station
      - 8
-     - 152.1
-     - 1,455.3
-     - 5.8
-     - 133.1
+     - 150.8
+     - 1,216.7
+     - 24.9
+     - 400.4
      - 0.0
      - 0.0
-     - 8.4% on M5
-     - 1.88
+     - 24.8% on M5
+     - 1.62
      - 3
    * - credit
      - return station to ret_credit pin
      - 8
-     - 45.5
-     - 1,022.2
-     - 38.2
-     - 1,147.2
+     - 40.8
+     - 1,069.6
+     - 25.6
+     - 1,107.1
      - 0.0
      - 0.0
-     - 52.9% on M5
+     - 50.9% on M5
      - 0.50
      - 2
    * - credit
      - all hops
      - 16
-     - 197.7
-     - 2,477.5
-     - 44.1
-     - 1,280.4
+     - 191.6
+     - 2,286.3
+     - 50.5
+     - 1,507.5
      - 0.0
      - 0.0
-     - 34.1% on M5
-     - 1.19
+     - 39.7% on M5
+     - 1.06
      - 3
    * - reset
      - rst_n pin to first stage and ingress register
      - 1
-     - 17.7
-     - 7.4
-     - 1.0
+     - 17.8
+     - 22.9
+     - 1.5
+     - 0.2
+     - 1.9
      - 0.0
-     - 2.3
-     - 0.4
-     - 5.5% on M7
+     - 0.2% on M7
      - 7.50
      - 8
    * - reset
      - first stage to slice stage
      - 1
-     - 47.8
-     - 478.4
+     - 45.0
+     - 481.7
      - 0.0
      - 0.0
      - 0.0
      - 0.0
      - 0.0% on M7
-     - 8.00
-     - 8
+     - 9.00
+     - 9
    * - reset
      - slice stage to rst_n pins and north stage
      - 1
-     - 46.2
-     - 824.8
-     - 130.4
-     - 29.8
+     - 37.2
+     - 1,078.6
+     - 170.8
+     - 211.9
      - 0.0
      - 0.0
      - 0.0% on M7
-     - 2.89
-     - 7
+     - 3.22
+     - 8
    * - reset
      - north stage to merge and egress bank
      - 1
-     - 112.4
-     - 195.6
-     - 78.5
-     - 0.0
+     - 92.0
+     - 152.4
+     - 39.4
+     - 40.8
      - 0.0
      - 0.0
      - 0.0% on M7
-     - 2.21
-     - 3
+     - 4.77
+     - 7
    * - reset
      - all hops
      - 4
-     - 224.1
-     - 1,506.1
-     - 209.9
-     - 29.8
-     - 2.3
-     - 0.4
+     - 192.0
+     - 1,735.6
+     - 211.7
+     - 252.8
+     - 1.9
+     - 0.0
      - 0.0% on M7
-     - 2.40
-     - 8
+     - 4.74
+     - 9
    * - scan
      - scan pins and south scan stage, both ways
      - 64
-     - 588.9
-     - 666.5
-     - 628.3
-     - 252.6
-     - 127.0
-     - 62.6
-     - 25.7% on M5
-     - 4.28
-     - 8
+     - 600.9
+     - 631.9
+     - 683.9
+     - 298.4
+     - 168.0
+     - 76.2
+     - 29.6% on M5
+     - 4.48
+     - 9
    * - scan
      - south scan stage and tap scan stages, both ways
      - 64
-     - 1,943.6
-     - 22,375.4
-     - 362.9
-     - 3,318.8
-     - 9.9
-     - 565.2
-     - 12.6% on M5
-     - 3.80
-     - 9
+     - 2,017.1
+     - 21,861.6
+     - 409.1
+     - 4,193.6
+     - 9.2
+     - 197.8
+     - 16.0% on M5
+     - 4.06
+     - 10
    * - scan
      - tap scan stage and scan pins of the slices, both ways
      - 64
-     - 512.9
-     - 1,867.7
-     - 564.7
-     - 116.3
+     - 598.7
+     - 1,906.0
+     - 486.8
+     - 80.3
      - 0.0
      - 0.0
-     - 5.9% on M5
+     - 4.0% on M5
      - 0.02
      - 1
    * - scan
      - all hops
      - 192
-     - 3,045.4
-     - 24,909.6
-     - 1,555.9
-     - 3,687.7
-     - 136.8
-     - 627.8
-     - 12.6% on M5
-     - 2.70
-     - 9
+     - 3,216.6
+     - 24,399.5
+     - 1,579.8
+     - 4,572.3
+     - 177.3
+     - 274.0
+     - 15.6% on M5
+     - 2.85
+     - 10
    * - egress
      - merge lanes to egress bank
      - 132
-     - 860.1
-     - 3,030.4
-     - 218.1
-     - 124.6
+     - 602.4
+     - 2,529.7
+     - 136.7
+     - 68.7
      - 0.0
      - 0.0
      - not planned
-     - 1.56
-     - 6
+     - 0.77
+     - 4
    * - egress
      - registered ready to merge
      - 1
-     - 24.2
-     - 69.2
-     - 0.6
-     - 0.0
+     - 25.7
+     - 60.2
+     - 8.8
+     - 17.6
      - 0.0
      - 0.0
      - not planned
-     - 1.38
+     - 1.43
      - 2
    * - egress
      - out_ready pin to egress bank
      - 1
-     - 316.2
-     - 334.0
-     - 174.1
-     - 18.9
-     - 59.8
-     - 0.7
+     - 39.5
+     - 11.9
+     - 20.3
+     - 24.3
+     - 43.6
+     - 5.3
      - not planned
-     - 2.29
-     - 4
+     - 2.36
+     - 3
    * - egress
      - egress bank to out_* pins
      - 133
-     - 1,501.8
-     - 944.8
-     - 3,166.5
-     - 607.9
-     - 2,565.3
-     - 230.3
+     - 2,183.6
+     - 1,167.3
+     - 3,377.2
+     - 418.8
+     - 1,790.9
+     - 230.4
      - not planned
      - 1.00
      - 1
    * - egress
      - all hops
      - 267
-     - 2,702.3
-     - 4,378.4
-     - 3,559.4
-     - 751.4
-     - 2,625.1
-     - 231.0
+     - 2,851.2
+     - 3,769.1
+     - 3,543.0
+     - 529.3
+     - 1,834.5
+     - 235.8
      - not planned
-     - 1.71
-     - 6
+     - 0.87
+     - 4
 
 Repeaters
 ---------
@@ -611,9 +611,10 @@ take words from the merge's lane registers, and its registered ready goes back
 to the merge, each hop under 60 um north-south and up to 125 um across the
 strip. ``out_ready`` drives the load enable of the 133 bank flops from its pin
 through an input buffer and two gates to the enable of the clock gate over the
-bank's leaves, and selects the next state of the five skid-control flops in a
-kept module (``uac_egress_select``), since ``top-19``. Before, a buffer tree
-took it to a select at each bank flop, which missed setup at SS.
+bank's leaves (since ``top-18``), and selects the next state of the five
+skid-control flops in a kept module (``uac_egress_select``, since
+``top-19``). Before, a buffer tree took it to a select at each bank flop,
+which missed setup at SS. In ``top-20`` the gate sits 12 um from the pin.
 
 Feedthrough
 ~~~~~~~~~~~

@@ -34,7 +34,7 @@ First review
      - high
      - ``out_ready`` drives the load enable of the egress register bank
        directly, through the clock gate that stands over the bank's leaves
-       (since ``top-19``; a select at each bank flop before), and selects
+       (since ``top-18``; a select at each bank flop before), and selects
        the skid control's next state. The skid buffer and the registered
        ready face the merge.
      - ``stall`` with random ready, single-cycle dips and long stalls, and

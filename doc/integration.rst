@@ -193,28 +193,29 @@ earliest and latest clock paths, which are not the figure to balance to.
      - TT
      - FF
    * - ``uac``, spine registers
-     - 627.9 ps
-     - 493.1 ps
-     - 419.8 ps
+     - 635.6 ps
+     - 501.0 ps
+     - 427.6 ps
    * - ``uac``, partitions' registers
-     - 626.5 ps
-     - 501.4 ps
-     - 433.1 ps
+     - 629.5 ps
+     - 505.5 ps
+     - 437.6 ps
    * - ``uac_slice``, from its own ``clk`` pin
      - 289.1 ps
      - 224.5 ps
      - 188.0 ps
 
-The figures are from the routed databases of runs ``top-17`` and
+The figures are from the routed databases of runs ``top-20`` and
 ``slice-14`` with the flow's extraction (``make top-clock-report
 TOP_CLOCK_STAGE=6_final``). The sign-off command reports the top's mean at
 the same registers, counted from a port behind the SDC's driving cell, and
 the partition's as 321 ps at SS for the same reason.
 
-Registers on port paths sit within 16 ps (-15.9 to +5.3 ps at SS, -8.3 to +5.6 ps at FF) of the mean at every corner,
-against 30 ps in the plan's clock budget and 50 ps in the clocks check. The
-plan's budget of 550 ps at SS for the mean arrival is missed, see the known
-limits below.
+Registers on port paths sit -39.0 to -1.8 ps from the mean at SS, -30.9 to
++1.7 ps at TT and -26.7 to +3.8 ps at FF (``top-20``), inside the clocks
+check's 50 ps but not the plan's 30 ps at SS and TT: the south end's
+branches run about 20 ps early after routing. The plan's budget of 550 ps
+at SS for the mean arrival is missed as well, see the known limits below.
 
 Reset
 -----
@@ -336,18 +337,16 @@ keeps the rest.
 The ingress gets the shorter delay because the FFT sits next to the south
 edge, and the egress the longer one because the MAC framer is across the
 fronthaul corner.
-``out_ready`` selects the next beat of all 133 egress bank flops and feeds
-the egress control, since a registered ready loses or repeats beats. This
-path has the narrowest window of the block. Its 650 ps of input delay count
-from the register at the mean clock arrival, and the 5% derates on that
-register's clock path and on the bank's each take about a tenth of the
-arrival from the window. With the mean at 628 ps that leaves about 210 ps
-of logic at SS for setup, while hold at FF asks for about 60 ps, and the
-select of the bank and the egress control took at best 250 ps at SS for
-65 ps at FF. In run ``top-17`` the path misses setup at SS by 69.6 ps and
-meets hold at every corner. Until it is met, the MAC must give
-``out_ready`` at most 580 ps after the mean arrival at SS, not 650 ps
-(``signoff/pending``).
+``out_ready`` drives the enable of the clock gate over the 133 egress bank
+flops, through the input buffer and two gates, and selects the next state of
+the five skid-control flops in a module of its own, since a registered ready
+loses or repeats beats. This path has the narrowest window of the block. Its
+650 ps of input delay count from the register at the mean clock arrival, and
+the gate's enable is checked at the gate's clock pin, one gate and one leaf
+ahead of the bank. In run ``top-20`` it meets setup at SS with 15.3 ps to
+spare (into ``skid_count[1]``; the gate's enable next) and hold at every
+corner, so the MAC may give ``out_ready`` as late as the 650 ps of the
+port budget.
 
 Timing the block in the chip
 ----------------------------
@@ -407,15 +406,21 @@ figures are in the run records.
 Known limits
 ------------
 
-* The block is not signed off, and ``signoff/pending`` holds every open
-  item with its figure.
+* Both levels pass the sign-off command (``slice-14``, ``top-20``), and
+  flat timing passes (``flat-04``), but the block is not released: it has
+  not been built by one ``make signoff`` from a clean checkout, and
+  ``signoff/pending`` holds the plan's targets that are missed.
 * The mean clock arrival misses the plan's budget of 550 ps at SS
-  (627.9 ps for the spine, 626.5 ps for the partitions, run ``top-17``).
-  The partition's own tree is the largest term, and a shorter tree inside
-  it, in the same outline, is the first lever.
-* The partitions' registers run 13 ps behind the spine's at FF and 8 ps at
-  TT, because their own trees slow down less from FF to SS than the spine's
-  chains. Flat timing covers the buses across that offset.
+  (635.6 ps for the spine, 629.5 ps for the partitions, run ``top-20``).
+  The partition's own tree is the largest term; a trial of a shorter one
+  (run ``slice-15``) shortened it by 67 ps but left gated port registers
+  outside 30 ps, and was not adopted.
+* Port registers of the south end run up to 39.0 ps ahead of the mean at SS
+  (``top-20``), over the plan's 30 ps and within the clocks check's 50 ps.
+* The partitions' registers run 10 ps behind the spine's at FF and 4 ps at
+  TT, and 6 ps ahead at SS, because their own trees slow down less from FF
+  to SS than the spine's chains. Flat timing covers the buses across that
+  offset.
 * The SRAM has a typical view only. Every slack through it is an estimate,
   with a 10% derate in place of a corner.
 * The Liberty models are of the functional mode only, and hold boundary arcs
@@ -427,4 +432,4 @@ Known limits
   and hold in shift is left to static timing because the chains have no
   lockup latches.
 * The chain lengths were measured on placed databases. The scan shift test
-  passes on the routed ones of ``slice-14`` and ``top-17``.
+  passes on the routed ones of ``slice-14`` and ``top-20``.

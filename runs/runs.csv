@@ -29,3 +29,8 @@ slice-14,2026-12-23,3a462ba,uac_slice,final,15.2,0.0,3.3,0,0,55889,8243
 top-16,2026-12-23,4144460,uac,final,-26.9,,-11.4,0,,,
 top-17,2026-12-24,6a63099,uac,final,-69.6,,4.4,0,1,21715,3111
 flat-03,2026-12-24,6a63099,uac flat,final,-74.2,-2279.1,3.4,,,,
+slice-15,2026-12-24,d807db3,uac_slice,cts,,,,,,,
+top-18,2026-12-24,61cc63b,uac,grt,-5.9,,,,,,
+top-19,2026-12-24,61cc63b,uac,grt,21.0,,-23.5,,,,
+top-20,2026-12-24,84090ec,uac,final,15.3,0.0,1.2,0,0,21067,3085
+flat-04,2026-12-24,84090ec,uac flat,final,13.0,0.0,1.2,,,,

@@ -3,18 +3,18 @@ uac,bench_alloc_cycles,66
 uac,bench_cycles,104355
 uac,bench_lost_groups,0
 uac,bench_subcarrier_cycles,8
-uac,cell_area_um2,3111.09
+uac,cell_area_um2,3085.08
 uac,core_area_um2,242012
 uac,die_area_um2,244676
 uac,excepted_endpoints,0
 uac,exceptions,2
-uac,hold_slack_ns,0.004377
+uac,hold_slack_ns,0.001218
 uac,period_ns,1
-uac,power_mw,290.069
-uac,setup_slack_ns,-0.069617
-uac,synth_cells,11451
-uac,timed_endpoints,17338
-uac,wire_length_um,542067
+uac,power_mw,290.117
+uac,setup_slack_ns,0.015349
+uac,synth_cells,10713
+uac,timed_endpoints,17340
+uac,wire_length_um,540318
 uac_slice,bench_alloc_cycles,66
 uac_slice,bench_cycles,104355
 uac_slice,bench_lost_groups,0
