@@ -346,6 +346,9 @@ def widths_clamp(stream, rng, base):
 
 FULL_SCALE_GROUPS = 25
 FULL_SCALE_RATE = 2 * MAX_RATE
+FULL_SCALE_TAIL = MAX_RATE
+FULL_SCALE_GAPS = tuple(range(1, 22))
+FULL_SCALE_EXTRA_SYMBOLS = 100
 
 
 def full_scale_column(rng, rows, matrix, tops):
@@ -356,6 +359,22 @@ def full_scale_column(rng, rows, matrix, tops):
         rotated = coding.rotate(matrix, column)
         if all(-top - 1 <= v <= top for top, pair in zip(tops, rotated) for v in pair):
             return column
+
+
+def full_scale_spans(rng):
+    """First PRB and PRB count of each full-scale SYMBOL."""
+    spans = [(8 * k + 7, 2) for k in range(FULL_SCALE_GROUPS - 1)]
+    for _ in range(FULL_SCALE_EXTRA_SYMBOLS):
+        group = rng.randrange(FULL_SCALE_GROUPS - 1)
+        shape = rng.randrange(4)
+        if shape == 0:
+            spans.append((8 * group + rng.randrange(8), 1))
+        elif shape == 1:
+            spans.append((8 * group + rng.randrange(7), 2))
+        else:
+            # three PRBs across the group boundary, from PRB 6 or 7
+            spans.append((8 * group + 4 + shape, 3))
+    return spans
 
 
 def widths_full_scale(stream, rng, base):
@@ -379,18 +398,34 @@ def widths_full_scale(stream, rng, base):
         g = prb // 8
         return full_scale_column(rng, carrier.rows[g], carrier.matrix[g], tops)
 
-    # Each SYMBOL holds the last PRB of group k and the first of group k + 1, and the gap
-    # before group k + 1 is swept from 1 to 24 cycles. Where the next group's header and
-    # parameter writes into the ring meet the last rotated word of group k, they hold it back
-    # by one or two cycles, so the ring reads it from the rotator's output register later
-    # than usual. The sweep is wide enough that this happens however far the ring writer's
-    # timing moves within about ten cycles. The samples come at half the maximum rate, so the
-    # bus has room and each gap arrives as sent.
-    for k in range(FULL_SCALE_GROUPS - 1):
-        beats = carrier.symbol(60 + k, 8 * k + 7, 2, full_scale)
-        stream.send(beats[:13], FULL_SCALE_RATE)
-        stream.send(beats[13:14], 10 * (1 + k))
-        stream.send(beats[14:], FULL_SCALE_RATE)
+    # The next group's header and parameter words take the ring port 0, 4 and 5 cycles after
+    # its accept, and a rotated word of the group before that meets one of them waits one or
+    # two cycles, so the ring reads it late from the rotator's output register. Each group's
+    # samples come every 16 cycles but the last, which follows 8 cycles after the one before,
+    # so either of the last two words can meet them. The gap to the next group's first sample
+    # is swept over FULL_SCALE_GAPS, which keeps waits of both lengths if the ring writer's
+    # timing moves by up to about seven cycles either way. A group that starts a SYMBOL has
+    # its header one cycle after the previous group's last sample, and so a gap of 2 at least.
+    position = 0
+    for number, (start, count) in enumerate(full_scale_spans(rng)):
+        beats = carrier.symbol(60 + number, start, count, full_scale)
+        header = beats[0]
+        samples = beats[1:]
+        prb = start
+        while prb < start + count:
+            size = min(8 - prb % 8, start + count - prb)
+            part = samples[:12 * size]
+            samples = samples[12 * size:]
+            gap = FULL_SCALE_GAPS[position % len(FULL_SCALE_GAPS)]
+            position += 1
+            if prb == start:
+                stream.send([header], BACK_TO_BACK)
+                stream.send(part[:1], 10 * (max(gap, 2) - 1))
+            else:
+                stream.send(part[:1], 10 * gap)
+            stream.send(part[1:-1], FULL_SCALE_RATE)
+            stream.send(part[-1:], FULL_SCALE_TAIL)
+            prb += size
 
 
 WIDTH_SEQUENCES = (widths_cap, widths_zero, widths_rotation, widths_small_budget, widths_ties, widths_clamp)
@@ -411,14 +446,16 @@ def case_widths():
         streams.append(stream)
     timeline.run(streams)
 
-    # Full scale on all tags together, one cycle apart. Every gap of the sweep is longer
-    # than the spread of the tags, so no beat of the sweep waits for the bus.
+    # Full scale on all tags together, two cycles apart, so that samples at the 16-cycle
+    # spacing and the header beats one cycle behind them never meet on the bus. The swept
+    # gaps and the 8-cycle tails do meet other tags' beats, and the bus then moves a beat by
+    # a cycle or two.
     streams = []
     for tag in range(8):
         stream = Stream(tag)
         widths_full_scale(stream, rng, 0x0800 + 0x10 * count)
         streams.append(stream)
-    timeline.run(streams)
+    timeline.run(streams, phases={tag: 2 * tag for tag in range(8)})
     request_status(timeline, range(8))
     return timeline
 
@@ -583,7 +620,7 @@ def bunched(stream, beats, size, cycles):
 def case_overflow():
     # Each round sets a new eAxC base and budget on every tag and sends a one-PRB group.
     # Then every tag in turn sends a two-PRB SYMBOL whose header and first BURST samples come
-    # back to back, so all its drops come while the parser waits for the group's verdict,
+    # back to back, so all its drops come in the first samples of its group,
     # and the rest of the SYMBOL follows slowly. The next round's base and budget show in
     # its headers, so a packet that the parser wrongly takes as samples after a drop is
     # seen. Bunches that queue in the FIFO without overflow follow, then the configuration

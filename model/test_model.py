@@ -11,7 +11,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import coding
 import packets
 from traffic import identity
-from uac_model import (FLAG_OPTIONAL, FLAG_UNPREDICTED, ModelError, UacModel, decode_header,
+from uac_model import (FLAG_CUT, FLAG_HEADER, FLAG_NOTE, FLAG_OPTIONAL, ModelError, UacModel, decode_header,
                        KIND_DATA, KIND_STATUS)
 
 
@@ -246,15 +246,30 @@ class Sections(unittest.TestCase):
         run([packets.symbol_header(2, 8, 1)] + flat_samples(1, column), model=model, start=cycle + gap)
         return model
 
-    def test_overflow_section_between_exact_ones(self):
+    def test_cut_group_variants(self):
         model = self.overflowed(500)
+        variants = model.sections[1].variants
+        kept = [k for k, _, _, _ in variants]
+        self.assertEqual(kept, list(range(kept[0], kept[0] + len(kept))))
+        self.assertGreater(len(kept), 1)
+        column = [(300, -40), (-7, 9), (1000, 0), (0, -1)]
+        for k, after, drops, words in variants:
+            # the whole burst after the first drop can meet a full FIFO
+            self.assertEqual((k + after, drops), (24, after))
+            rotated = [[coding.rotate(identity(), column) if 12 * p + s < k else [(0, 0)] * 4 for s in range(12)]
+                       for p in range(8)]
+            coded = coding.code_group(rotated, 0, 2, coding.group_budget(384, 2), [0] * 32, [0] * 32)
+            self.assertEqual(words[1:], coded["words"])
+
+        # variants are required, each followed by its note, and the counters leave the cut beats out
         lines = model.expected()
-        headers = [flags for flags, _ in lines if flags & 0x10]
-        self.assertEqual([bool(flags & FLAG_OPTIONAL) for flags in headers], [False, True, False])
-        # words after the header of the overflowed section only
-        unpredicted = [flags for flags, _ in lines if flags & FLAG_UNPREDICTED]
-        self.assertEqual(len(unpredicted), len(model.sections[1].words) - 1)
-        self.assertEqual(model.slices[0].counters["input_overflows"], 1)
+        headers = [flags for flags, _ in lines if flags & FLAG_HEADER]
+        self.assertEqual([bool(flags & FLAG_CUT) for flags in headers], [False] + [True] * len(kept) + [False])
+        self.assertFalse(any(flags & FLAG_OPTIONAL for flags in headers))
+        notes = [(flags, word) for flags, word in lines if flags & FLAG_NOTE]
+        self.assertEqual([word >> 48 for _, word in notes], list(range(len(kept))))
+        self.assertEqual([word & 0xFFFF for _, word in notes], kept)
+        self.assertEqual(model.slices[0].counters["input_overflows"], 0)
 
     def test_group_waits_for_zero_fill(self):
         # the next header may come once the slow estimate has drained, but its group

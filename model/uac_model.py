@@ -38,8 +38,9 @@ FLAG_HEADER = 1 << 4
 FLAG_STATUS1 = 1 << 5
 FLAG_OPTIONAL = 1 << 6
 FLAG_STATUS0 = 1 << 7
-FLAG_UNPREDICTED = 1 << 8
 FLAG_AT_LEAST = 1 << 9
+FLAG_CUT = 1 << 10
+FLAG_NOTE = 1 << 11
 EPOCH_SHIFT = 12
 EPOCH_MASK = 0xF
 
@@ -114,7 +115,7 @@ class Section:
         self.words = words
         self.epoch = epoch
         self.cycle = cycle
-        self.overflow = False
+        self.variants = None
         self.at_least = False
         self.settled = False
 
@@ -127,7 +128,8 @@ class Packet:
         self.cycle = cycle
         self.beats = []
         self.overflow = False
-        self.certain = False
+        self.droppable = []
+        self.certain = None
 
 
 class Group:
@@ -209,10 +211,12 @@ class Slice:
 
         if self.packet is not None:
             packet = self.packet
+            index = len(packet.beats)
             if possible:
                 self.overflow(packet)
-            if certain:
-                packet.certain = True
+                packet.droppable.append(index)
+            if certain and packet.certain is None:
+                packet.certain = index
             if packet.overflow and decode_header(data) is not None:
                 raise ModelError(f"slice {self.index}: good header among beats after an overflow")
             packet.beats.append(data)
@@ -249,7 +253,6 @@ class Slice:
         if packet.overflow:
             return
         packet.overflow = True
-        self.count("input_overflows")
         self.counters_at_least = True
         if self.group is not None:
             self.group.overflow = True
@@ -258,7 +261,7 @@ class Slice:
     def complete(self, cycle, packet):
         kind = packet.kind
         if packet.overflow:
-            if not packet.certain:
+            if packet.certain is None:
                 raise ModelError(f"slice {self.index}: FIFO overflow at cycle {packet.cycle} is not certain")
             self.after_overflow = True
             group = self.padded_group
@@ -326,6 +329,8 @@ class Slice:
         last = min(fields["start"] + fields["count"], 8 * index + 8) - 1
         group = Group(index, prb % 8, last - prb + 1, fields["symbol"])
         group.opened = cycle
+        group.packet = packet
+        group.offset = len(packet.beats) - 1
         self.group = group
         if not (self.rot_valid[index] and self.prm_valid[index] and self.budget_valid):
             self.count("unconfigured_groups")
@@ -344,15 +349,49 @@ class Slice:
         if coded["over_budget"]:
             self.count("floors_over_budget")
         words = coded["words"]
-        eaxc = (group.base + self.index) & 0xFFFF
-        head = ((KIND_DATA << 60) | (len(words) << 48) | (eaxc << 32) | (group.symbol << 24)
-                | (group.index << 18) | (group.first << 15) | (group.prbs << 11) | group.budget)
-        section = Section(self.index, KIND_DATA, [head] + words, self.chip.epoch, cycle)
-        section.overflow = group.overflow
+        section = Section(self.index, KIND_DATA, [self.data_header(group, len(words))] + words,
+                          self.chip.epoch, cycle)
+        if group.overflow:
+            section.variants = self.cut_variants(group)
         section.coded = coded
         section.group = group
         self.chip.sections.append(section)
         self.count("sections")
+
+    def data_header(self, group, words):
+        eaxc = (group.base + self.index) & 0xFFFF
+        return ((KIND_DATA << 60) | (words << 48) | (eaxc << 32) | (group.symbol << 24)
+                | (group.index << 18) | (group.first << 15) | (group.prbs << 11) | group.budget)
+
+    def cut_variants(self, group):
+        """(kept, after, drops, words) for each sample of a cut group at which the first drop can fall.
+
+        The group keeps its first kept samples and is filled with zeros. after counts the
+        beats of its packet from the first dropped one on, each of which is either dropped
+        or hunted, and drops how many of them can meet a full FIFO at all.
+        """
+        packet = group.packet
+        samples = 12 * group.prbs
+        if packet.length != group.offset + samples:
+            raise ModelError(f"slice {self.index}: an overflow before the last group of a SYMBOL is not predicted")
+        first = packet.droppable[0] - group.offset
+        last = packet.certain - group.offset
+        if last < first:
+            raise ModelError(f"slice {self.index}: an overflow is certain before it is possible")
+        result = []
+        for kept in range(first, last + 1):
+            rotated = [list(row) for row in group.rotated]
+            for index in range(kept, samples):
+                p, s = divmod(index, 12)
+                rotated[group.first + p][s] = [(0, 0)] * 4
+            words = coding.code_group(rotated, group.first, group.prbs, group.budget,
+                                      group.offsets, group.floors)["words"]
+            if any(words == other[3][1:] for other in result):
+                raise ModelError(f"slice {self.index}: group {group.index} codes alike for two drop positions")
+            beat = group.offset + kept
+            drops = sum(1 for index in packet.droppable if index >= beat)
+            result.append((kept, packet.length - beat, drops, [self.data_header(group, len(words))] + words))
+        return result
 
     def status(self, cycle):
         chip = self.chip
@@ -407,28 +446,32 @@ class UacModel:
         lines = []
         for section in self.sections:
             # Sections built shortly before a later reset end their slice's list of that
-            # epoch. A section that lost input beats is optional wherever it stands.
+            # epoch. A cut group is written as its variants, each followed by a note line.
             stale = section.epoch < self.epoch and not section.settled
-            optional = stale or section.overflow
             key = (section.slice, section.epoch)
             if stale:
                 seen_stale.add(key)
             elif key in seen_stale:
                 raise ModelError(f"slice {section.slice}: a settled section follows one cut by reset")
-            last = len(section.words) - 1
-            for k, word in enumerate(section.words):
-                flags = section.slice | (section.epoch << EPOCH_SHIFT)
-                if k == 0:
-                    flags |= FLAG_HEADER
-                if k == last:
-                    flags |= FLAG_LAST
-                if optional:
-                    flags |= FLAG_OPTIONAL
-                if section.overflow and k > 0:
-                    flags |= FLAG_UNPREDICTED
-                if section.kind == KIND_STATUS and k > 0:
-                    flags |= FLAG_STATUS0 if k == 1 else FLAG_STATUS1
-                    if section.at_least:
-                        flags |= FLAG_AT_LEAST
-                lines.append((flags, word))
+            common = section.slice | (section.epoch << EPOCH_SHIFT)
+            if stale:
+                common |= FLAG_OPTIONAL
+            variants = section.variants or [(None, None, None, section.words)]
+            for number, (kept, after, drops, words) in enumerate(variants):
+                last = len(words) - 1
+                for k, word in enumerate(words):
+                    flags = common
+                    if k == 0:
+                        flags |= FLAG_HEADER
+                    if k == last:
+                        flags |= FLAG_LAST
+                    if section.variants:
+                        flags |= FLAG_CUT
+                    if section.kind == KIND_STATUS and k > 0:
+                        flags |= FLAG_STATUS0 if k == 1 else FLAG_STATUS1
+                        if section.at_least:
+                            flags |= FLAG_AT_LEAST | FLAG_CUT
+                    lines.append((flags, word))
+                if section.variants:
+                    lines.append((common | FLAG_LAST | FLAG_NOTE, kept | (after << 16) | (drops << 32) | (number << 48)))
         return lines

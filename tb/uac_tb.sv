@@ -634,6 +634,9 @@ module uac_tb;
   // the status section of a request already planned, with the counters as they stand now
   task automatic expect_status(input int tag, input bit settled, input bit at_least);
     logic [63:0] words [$];
+    // Emptied first, because Verilator 5.032 keeps the locals of a task called in a loop
+    // from one call to the next.
+    words.delete();
     words.push_back({4'd3, 12'd2, base_of[tag] + 16'(tag), 32'd0});
     words.push_back({16'(unconfigured[tag]), 16'(over_budget[tag]), 16'd0, 16'd0});
     words.push_back({16'(bad_headers[tag]), 16'(hunt_beats[tag]), 32'd0});
@@ -693,6 +696,8 @@ module uac_tb;
     int width [32];
     bit over;
     int symbol;
+    // emptied first for Verilator 5.032, as in expect_status
+    words.delete();
     symbol = symbol_next[tag] % 256;
     symbol_next[tag]++;
     plan(tag, header_beat(4'd1, BURST_SAMPLES, {8'(symbol), 9'(8 * BURST_GROUP), 9'd8, 54'd0}), 8);
@@ -785,11 +790,14 @@ module uac_tb;
   // While the egress stops for the section builder's waits, both lanes must stay inside the
   // sections of slices 1 and 2, so no other slice gets a lane. The lanes are looked at a few
   // cycles after the stop and just before the restart.
-  localparam int WAIT_SLICES [4] = '{0, 3, 6, 4};
+  localparam int WAIT_SLICES [5] = '{0, 3, 4, 6, 7};
+  localparam int HEAD_SLICES [2] = '{3, 7};
+  localparam int CLEARED_SLICES [3] = '{3, 6, 7};
   localparam int WAIT_JUNK = 3;
 
   int waits_from;
   int waits_until;
+  int lost_before_stop;
   logic [63:0] lane_header [2][2];
   int lane_length [2][2];
 
@@ -798,13 +806,16 @@ module uac_tb;
     waits_until = -1;
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (cycle == waits_from + 4 || cycle == waits_until - 1)
       for (int lane = 0; lane < 2; lane++) begin
         lane_length[cycle == waits_from + 4 ? 0 : 1][lane] = scoreboard.lane_words[lane].size();
         lane_header[cycle == waits_from + 4 ? 0 : 1][lane] = scoreboard.lane_words[lane].size() == 0 ? '0
                                                              : scoreboard.lane_words[lane][0];
       end
+    if (cycle == waits_from)
+      lost_before_stop = scoreboard.lost_section_slice.size();
+  end
 
   task automatic ready_at(input int at, input string mode);
     ready_cycle.push_back(at);
@@ -814,6 +825,7 @@ module uac_tb;
   task automatic start_limits(input int start);
     int now;
     int finish;
+    int head_requests;
     limits_started = 1;
     stimulus_done = 0;
     idle_cycles = 0;
@@ -891,11 +903,15 @@ module uac_tb;
     // Section builder waits. Tags 1 and 2 take both lanes with sections of 149 words, and
     // the egress stops in their middle. Every other slice then has no lane, so of its words
     // only the first descriptor leaves, and three status sections fill its eight-word output
-    // FIFO. The next section then waits at its first word: the lost run that tag 0's next
-    // group carries, a DATA header on tag 3 and a fourth status section on tag 4. Two status
-    // sections on tag 6 leave room for three words of its next section, which waits at its
-    // third side-information word. Junk beats after tag 4's fourth request show that its
-    // status section was built only after the restart, since it counts them.
+    // FIFO. The next section then waits at its first word: the LOST word of the run that the
+    // long stall left on tag 0, the DATA header on tags 3 and 7, and a fourth status section on
+    // tag 4. Two status sections on tag 6 leave room for three words of its next section, which
+    // waits at its third side-information word. Tags 3, 6 and 7 first send one group while the
+    // egress still runs, because a group lost in the choppy egress puts a lost run on the next
+    // group, which would then wait at its LOST word instead. Junk beats after tag 4's fourth
+    // request show that its status section was built only after the restart, since it counts
+    // them. With +waits_without_head, tags 3 and 7 send two status requests, not three, and
+    // wait at a side-information word, a bad input for the test that looks for each wait.
     now = finish + 400;
     for (int t = 1; t <= 2; t++) begin
       plan_budget(t, 384, 8);
@@ -903,6 +919,8 @@ module uac_tb;
     end
     foreach (WAIT_SLICES[k])
       plan_spine_config(WAIT_SLICES[k], 16'h0D00 + 16'(16 * WAIT_SLICES[k]), 8);
+    foreach (CLEARED_SLICES[k])
+      plan_symbol(CLEARED_SLICES[k], 8, 1, 8);
     schedule(now, finish);
     ready_at(finish + 150, "low");
     waits_from = finish + 150;
@@ -916,15 +934,18 @@ module uac_tb;
     for (int k = 0; k < WAIT_JUNK; k++)
       count_up(hunt_beats[4]);
     expect_status(4, 1, 0);
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 3; k++)
       plan_status(0, 1, 0, 16);
-      plan_status(3, 1, 0, 16);
-    end
+    head_requests = $test$plusargs("waits_without_head") ? 2 : 3;
+    foreach (HEAD_SLICES[h])
+      for (int k = 0; k < head_requests; k++)
+        plan_status(HEAD_SLICES[h], 1, 0, 16);
     for (int k = 0; k < 2; k++)
       plan_status(6, 1, 0, 16);
     plan_symbol(0, 24, 1, 8);
     plan_symbol(3, 8, 1, 8);
     plan_symbol(6, 8, 1, 8);
+    plan_symbol(7, 8, 1, 8);
     schedule(now, finish);
     ready_at(finish + 200, "always");
     waits_until = finish + 200;
@@ -1049,6 +1070,7 @@ module uac_tb;
 
   task automatic check_waits();
     logic [15:0] held [2];
+    bit lost_after [8];
     held[0] = base_of[1] + 16'd1;
     held[1] = base_of[2] + 16'd2;
     for (int lane = 0; lane < 2; lane++)
@@ -1061,6 +1083,18 @@ module uac_tb;
           || lane_header[0][0][47:32] == lane_header[0][1][47:32]
           || lane_length[1][lane] == 149)
         fail($sformatf("limits: lane %0d was not held inside a section of slice 1 or 2 while the egress stopped", lane));
+
+    // Tag 0 reports its lost run after the stop, and tags 3 and 7 have none left to report.
+    for (int s = 0; s < 8; s++)
+      lost_after[s] = 0;
+    for (int r = lost_before_stop; r < scoreboard.lost_section_slice.size(); r++)
+      lost_after[scoreboard.lost_section_slice[r]] = 1;
+    if (!lost_after[0])
+      fail("limits: slice 0 sent no LOST section after the egress stop");
+    foreach (HEAD_SLICES[h])
+      if (lost_after[HEAD_SLICES[h]])
+        fail($sformatf("limits: slice %0d sent a LOST section after the egress stop, so it did not wait at a DATA header",
+                       HEAD_SLICES[h]));
   endtask
 
   // every reset that the stimulus marks must find the egress inside a section

@@ -19,6 +19,7 @@ module uac_tb_scoreboard #(
   localparam int MATCHED = 1;
   localparam int LOST = 2;
   localparam int MISMATCHED = 3;
+  localparam int PASSED_OVER = 4;
 
   localparam logic [3:0] KIND_DATA = 4'd1;
   localparam logic [3:0] KIND_LOST = 4'd2;
@@ -37,6 +38,8 @@ module uac_tb_scoreboard #(
   int section_epoch [$];
   logic [63:0] status_word0 [$];
   logic [63:0] status_word1 [$];
+  int section_variants [$];
+  logic [63:0] section_note [$];
   int slice_sections [8][$];
   int slice_start [8];
   int loss_from [8];
@@ -75,6 +78,11 @@ module uac_tb_scoreboard #(
   int lost_carrier [$];
   logic [15:0] lost_eaxc [$];
   int capped_runs [$];
+
+  // Variants: a group cut by an input overflow is written as one variant of its section for
+  // each sample at which its first drop may fall, and exactly one of them must be seen.
+  int variant_first [$];
+  int variant_seen [$];
 
   // sections whose words the bench inspects itself
   int kept_sections [$];
@@ -122,8 +130,12 @@ module uac_tb_scoreboard #(
   endfunction
 
   // alloc_cycles_max is never compared, and a +loss run checks lost_groups and sections itself.
-  // Flag bit 8 marks a word that the model cannot predict (a group that lost input beats), and
-  // bit 9 a status word whose input_overflows and hunt_beats are lower bounds.
+  // Flag bit 8 marks a word that is not predicted, and bit 9 a status word whose
+  // input_overflows and hunt_beats are lower bounds. Bit 10 marks the variants of a cut
+  // group, and on a status word with bit 9 it asks for check_cut_counts. Bit 11 marks a note
+  // line after each variant, which is no word: [15:0] the samples that the group keeps,
+  // [31:16] the beats of its packet from the first dropped one on, [47:32] how many of those
+  // can meet a full FIFO, [63:48] the variant's number.
   function automatic logic [63:0] compare_mask(input logic [15:0] flags);
     logic [63:0] mask;
     mask = '1;
@@ -164,6 +176,8 @@ module uac_tb_scoreboard #(
     int index;
     int id;
     logic [15:0] flags;
+    logic [63:0] note;
+    int notes;
     loss_mode = loss;
     void'($value$plusargs("errors=%d", print_limit));
     verbose = $test$plusargs("verbose");
@@ -171,12 +185,34 @@ module uac_tb_scoreboard #(
       expected[i] = '1;
     $readmemh(path, expected);
     index = 0;
+    notes = 0;
     while (index < EXPECTED_DEPTH && expected[index] !== '1) begin
       if ($isunknown(expected[index])) begin
         fail($sformatf("%s line %0d is not a hex value", path, index));
         break;
       end
       flags = word_flags(index);
+      if (flags[11]) begin
+        id = section_first.size() - 1;
+        note = word_value(index);
+        if (id < 0 || !expected[index - 1][74] || int'(flags[2:0]) != section_slice[id]
+            || int'(flags[15:12]) != section_epoch[id])
+          fail($sformatf("%s line %0d is a note without its variant section", path, index));
+        else if (note[63:48] == 16'd0) begin
+          variant_first.push_back(id);
+          variant_seen.push_back(-1);
+        end else if (variant_first.size() == 0 || section_slice[variant_first[$]] != section_slice[id]
+                     || int'(note[63:48]) != id - variant_first[$])
+          fail($sformatf("%s line %0d: variant %0d does not follow the others of its group", path, index,
+                         note[63:48]));
+        if (id >= 0) begin
+          section_note[id] = note;
+          section_variants[id] = variant_first.size() - 1;
+        end
+        notes++;
+        index++;
+        continue;
+      end
       if (section_first.size() == 0 || expected[index - 1][67]) begin
         id = section_first.size();
         section_first.push_back(index);
@@ -187,6 +223,8 @@ module uac_tb_scoreboard #(
         section_epoch.push_back(int'(flags[15:12]));
         status_word0.push_back('0);
         status_word1.push_back('0);
+        section_variants.push_back(-1);
+        section_note.push_back('0);
         slice_sections[flags[2:0]].push_back(id);
         if (!flags[4])
           fail($sformatf("%s word %0d starts a section but has no header flag", path, index));
@@ -211,7 +249,10 @@ module uac_tb_scoreboard #(
       for (int k = 0; k < 256; k++)
         coded_prbs[s][k] = 0;
     end
-    $display("expected: %0d words in %0d sections from %s", expected_words, section_first.size(), path);
+    $display("expected: %0d words in %0d sections from %s", expected_words - notes, section_first.size(), path);
+    if (notes != 0)
+      $display("expected: %0d of the sections are variants of %0d groups cut by an input overflow", notes,
+               variant_first.size());
   endtask
 
   // A section that the bench predicts itself goes after those of the case, in planned_epoch.
@@ -233,6 +274,8 @@ module uac_tb_scoreboard #(
     section_epoch.push_back(planned_epoch);
     status_word0.push_back('0);
     status_word1.push_back('0);
+    section_variants.push_back(-1);
+    section_note.push_back('0);
     foreach (words[k]) begin
       flags = 16'(slice);
       flags[15:12] = 4'(planned_epoch);
@@ -281,6 +324,11 @@ module uac_tb_scoreboard #(
     return section_state[id] == UNSEEN && section_epoch[id] == egress_epoch;
   endfunction
 
+  // The variants of a cut group count as one required section, its first variant.
+  function automatic bit later_variant(input int id);
+    return section_variants[id] >= 0 && variant_first[section_variants[id]] != id;
+  endfunction
+
   // A required section is matched before an optional one, whose unknown words could match
   // the same section.
   function automatic int find_in_slice(input int slice, input int lane, input bit cut, input bit anywhere);
@@ -296,7 +344,7 @@ module uac_tb_scoreboard #(
           return id;
         if (section_optional[id])
           continue;
-        if (loss_mode && section_kind(id) == KIND_DATA)
+        if ((loss_mode && section_kind(id) == KIND_DATA) || later_variant(id))
           continue;
         required++;
         if (required >= 2 && !anywhere)
@@ -313,7 +361,8 @@ module uac_tb_scoreboard #(
     slice = section_slice[id];
     count = 0;
     for (int k = slice_start[slice]; k < slice_sections[slice].size() && slice_sections[slice][k] != id; k++)
-      if (section_state[slice_sections[slice][k]] == UNSEEN && !section_optional[slice_sections[slice][k]])
+      if (section_state[slice_sections[slice][k]] == UNSEEN && !section_optional[slice_sections[slice][k]]
+          && !later_variant(slice_sections[slice][k]))
         count++;
     return count;
   endfunction
@@ -341,7 +390,7 @@ module uac_tb_scoreboard #(
             best = id;
           else if (pass == 2 && header[63:60] == seen[63:60] && header[47:32] == seen[47:32])
             best = id;
-          if (!section_optional[id] && !(loss_mode && section_kind(id) == KIND_DATA)) begin
+          if (!section_optional[id] && !(loss_mode && section_kind(id) == KIND_DATA) && !later_variant(id)) begin
             required++;
             if (required >= 2)
               break;
@@ -350,6 +399,18 @@ module uac_tb_scoreboard #(
       end
     return best;
   endfunction
+
+  // the other variants of a cut group are settled once one of them has left
+  task automatic pass_over_variants(input int id);
+    int group;
+    group = section_variants[id];
+    if (group < 0)
+      return;
+    variant_seen[group] = id;
+    for (int k = variant_first[group]; k < section_first.size() && section_variants[k] == group; k++)
+      if (k != id && section_state[k] == UNSEEN)
+        section_state[k] = PASSED_OVER;
+  endtask
 
   task automatic advance_start(input int slice);
     while (slice_start[slice] < slice_sections[slice].size()
@@ -383,6 +444,7 @@ module uac_tb_scoreboard #(
     slice = section_slice[id];
     header = section_header(id);
     section_state[id] = MATCHED;
+    pass_over_variants(id);
     advance_start(slice);
     if (cut)
       return;
@@ -441,7 +503,7 @@ module uac_tb_scoreboard #(
       carrier = -1;
       for (int k = slice_start[s]; k < slice_sections[s].size(); k++) begin
         id = slice_sections[s][k];
-        if (section_kind(id) != KIND_DATA)
+        if (section_kind(id) != KIND_DATA || later_variant(id))
           continue;
         expected_header = section_header(id);
         if (covered.size() == 0) begin
@@ -531,6 +593,7 @@ module uac_tb_scoreboard #(
         else begin
           report_mismatch(id, lane, cut);
           section_state[id] = MISMATCHED;
+          pass_over_variants(id);
           advance_start(section_slice[id]);
         end
       end
@@ -601,6 +664,8 @@ module uac_tb_scoreboard #(
     for (int k = loss_from[slice]; k < index; k++) begin
       id = slice_sections[slice][k];
       if (section_optional[id] || section_kind(id) != KIND_DATA)
+        continue;
+      if (section_state[id] == PASSED_OVER || (later_variant(id) && section_state[id] == UNSEEN))
         continue;
       if (section_state[id] == MATCHED || section_state[id] == MISMATCHED)
         sent++;
@@ -674,7 +739,7 @@ module uac_tb_scoreboard #(
     for (int s = 0; s < 8; s++)
       for (int k = 0; k < slice_sections[s].size(); k++) begin
         id = slice_sections[s][k];
-        if (section_state[id] != UNSEEN || section_optional[id])
+        if (section_state[id] != UNSEEN || section_optional[id] || later_variant(id))
           continue;
         if (loss_mode && section_kind(id) == KIND_DATA) begin
           later_sent = 0;
@@ -688,6 +753,68 @@ module uac_tb_scoreboard #(
         missing++;
         fail($sformatf("%s never seen", describe(id)));
       end
+    check_cut_counts();
+  endtask
+
+  // After an input overflow every further beat of the packet is either dropped or hunted, so
+  // a status section counts in input_overflows and hunt_beats, besides the model's own counts,
+  // exactly the beats from the first drop on of the cut groups of its slice before it, as
+  // the variant seen gives them. Which of those beats find the FIFO full depends on when the
+  // slice takes its next samples, so each cut group holds its dropped beats only between one
+  // and the number of them that can meet a full FIFO.
+  task automatic check_cut_counts();
+    int slice;
+    int groups;
+    int beats;
+    int most;
+    int drops;
+    int hunts;
+    int seen;
+    bit complete;
+    string kept;
+    logic [63:0] word0;
+    logic [63:0] word1;
+    foreach (section_first[id]) begin
+      if (section_kind(id) != KIND_STATUS || section_length[id] != 3 || !expected[section_first[id] + 1][73]
+          || !expected[section_first[id] + 1][74] || section_state[id] != MATCHED)
+        continue;
+      slice = section_slice[id];
+      groups = 0;
+      beats = 0;
+      most = 0;
+      complete = 1;
+      kept = "";
+      foreach (variant_first[g]) begin
+        if (section_slice[variant_first[g]] != slice || variant_first[g] > id
+            || section_epoch[variant_first[g]] != section_epoch[id])
+          continue;
+        seen = variant_seen[g];
+        if (seen < 0) begin
+          fail($sformatf("%s: no variant of the cut group of section %0d was seen, so its counters are not checked",
+                         describe(id), variant_first[g]));
+          complete = 0;
+          continue;
+        end
+        groups++;
+        beats += int'(section_note[seen][31:16]);
+        most += int'(section_note[seen][47:32]);
+        kept = {kept, kept == "" ? "" : " ", $sformatf("%0d", section_note[seen][15:0])};
+      end
+      if (!complete)
+        continue;
+      word0 = word_value(section_first[id] + 1);
+      word1 = word_value(section_first[id] + 2);
+      drops = int'(status_word0[id][31:16]) - int'(word0[31:16]);
+      hunts = int'(status_word1[id][47:32]) - int'(word1[47:32]);
+      $display("cut groups: status section %0d of slice %0d, groups kept %s samples, %0d beats from the first drops on, %0d dropped and %0d hunted (%0d to %0d dropped)",
+               id, slice, kept, beats, drops, hunts, groups, most);
+      if (groups == 0)
+        fail($sformatf("%s counts cut groups, but none of its slice came before it", describe(id)));
+      else if (drops + hunts != beats || drops < groups || drops > most)
+        fail($sformatf("%s: input_overflows %0d and hunt_beats %0d, but the cut groups add %0d beats to the model's %0d and %0d, %0d to %0d of them to input_overflows",
+                       describe(id), status_word0[id][31:16], status_word1[id][47:32], beats, word0[31:16], word1[47:32],
+                       groups, most));
+    end
   endtask
 
 endmodule

@@ -1,6 +1,7 @@
 #!/bin/sh
 # Section builder waits and waited ring writes, seen inside the RTL; prints one line per check and "N passed, N failed"
-# usage: tests/section_waits/run.sh   (BAD may list ready, no_stop, even_gaps, hold_fault; ROOT and WORK may be set)
+# usage: tests/section_waits/run.sh   (BAD may list ready, no_stop, no_head, even_gaps and one of hold_fault,
+# late_fault, low_fault; ROOT and WORK may be set)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 HERE=$(cd "$(dirname "$0")" && pwd)
@@ -36,7 +37,7 @@ bad() {
 
 for word in $BAD; do
   case $word in
-    ready | no_stop | even_gaps | hold_fault) ;;
+    ready | no_stop | no_head | even_gaps | hold_fault | late_fault | low_fault) ;;
     *)
       result 1 "unknown bad input $word"
       finish
@@ -91,17 +92,31 @@ build() {
 
 build "$WORK" "Verilator build of the bench with the probes bound into every slice" "$SOURCES"
 widths_bench=$WORK/obj/uac_section_waits
-if bad hold_fault; then
-  mkdir -p "$WORK/hold_fault"
-  if ! python3 "$HERE/hold_fault.py" "$ROTATOR" "$WORK/hold_fault/uac_slice_rotator.sv" \
-      > "$WORK/hold_fault/patch.log" 2>&1; then
-    result 1 "cannot write the rotator with the hold fault: $(tail -1 "$WORK/hold_fault/patch.log")"
+faults=0
+for fault in hold_fault late_fault low_fault; do
+  bad $fault && faults=$((faults + 1))
+done
+if [ $faults -gt 1 ]; then
+  result 1 "only one of hold_fault, late_fault and low_fault can be given"
+  finish
+fi
+for fault in hold_fault late_fault low_fault; do
+  bad $fault || continue
+  case $fault in
+    hold_fault) mode=toggle ;;
+    late_fault) mode=late ;;
+    low_fault) mode=low ;;
+  esac
+  mkdir -p "$WORK/$fault"
+  if ! python3 "$HERE/hold_fault.py" $mode "$ROTATOR" "$WORK/$fault/uac_slice_rotator.sv" \
+      > "$WORK/$fault/patch.log" 2>&1; then
+    result 1 "cannot write the rotator with the $mode fault: $(tail -1 "$WORK/$fault/patch.log")"
     finish
   fi
-  build "$WORK/hold_fault" "Verilator build with the hold fault in the rotator" \
-    "$(echo "$SOURCES" | sed "s|$ROTATOR|$WORK/hold_fault/uac_slice_rotator.sv|")"
-  widths_bench=$WORK/hold_fault/obj/uac_section_waits
-fi
+  build "$WORK/$fault" "Verilator build with the $mode fault in the rotator's output word" \
+    "$(echo "$SOURCES" | sed "s|$ROTATOR|$WORK/$fault/uac_slice_rotator.sv|")"
+  widths_bench=$WORK/$fault/obj/uac_section_waits
+done
 
 # Bench runs go on to $finish after $error, so that the final blocks of the probes report.
 # Arguments: label, bench, folder holding tests/cases, plusargs.
@@ -127,6 +142,7 @@ judge() {
 # errors case, whose limits run stops the egress
 plusargs="+case=errors"
 bad ready && plusargs="$plusargs +waits_ready_high"
+bad no_head && plusargs="$plusargs +waits_without_head"
 bad no_stop && plusargs="+case=widths"
 simulate errors "$WORK/obj/uac_section_waits" "$ROOT" "$plusargs"
 judge waits errors

@@ -28,6 +28,7 @@ module uac_section_waits_probe #(
   input logic            parameter_valid,
   input logic            word_valid,
   input logic            word_pointer,
+  input logic [6:0]      word_count,
   input logic            word_is_last,
   input logic            sample_pending,
   input logic [7:0]      write_address,
@@ -121,6 +122,7 @@ module uac_section_waits_probe #(
   bit         word_held;
   logic [7:0] word_symbol;
   bit         word_last;
+  int         word_index;
   int         word_wait;
   bit         word_by_header;
   bit         word_by_parameters;
@@ -166,9 +168,9 @@ module uac_section_waits_probe #(
           written_wait[write_address] = word_wait;
           written_symbol[write_address] = word_symbol;
           if (word_wait > 0)
-            $display("RING_WAIT %s symbol %0d last %0d wait %0d header %0d parameters %0d address %0d cycle %0d",
-                     path, word_symbol, word_last, word_wait, word_by_header, word_by_parameters, write_address,
-                     cycle);
+            $display("RING_WAIT %s symbol %0d word %0d last %0d wait %0d header %0d parameters %0d address %0d cycle %0d",
+                     path, word_symbol, word_index, word_last, word_wait, word_by_header, word_by_parameters,
+                     write_address, cycle);
           word_held = 0;
         end
       end
@@ -180,6 +182,7 @@ module uac_section_waits_probe #(
         word_held = 1;
         word_symbol = slot_symbol[word_pointer];
         word_last = word_is_last;
+        word_index = int'(word_count);
         word_wait = 0;
         word_by_header = 0;
         word_by_parameters = 0;
@@ -280,6 +283,7 @@ bind uac_slice uac_section_waits_probe u_waits (
   .parameter_valid   (u_frontend.u_ring_writer.parameter_valid),
   .word_valid        (u_frontend.u_ring_writer.word_valid),
   .word_pointer      (u_frontend.u_ring_writer.word_pointer),
+  .word_count        (u_frontend.u_ring_writer.word_count),
   .word_is_last      (u_frontend.u_ring_writer.word_is_last),
   .sample_pending    (u_frontend.u_ring_writer.sample_pending),
   .write_address     (u_frontend.u_ring_writer.sample_address),

@@ -8,6 +8,13 @@ SLICES = 8
 WAIT_STATES = ("LOST", "HEAD", "SIDE", "STATUS")
 FULL_WIDTH = 15
 
+# Each slice must have this many ring writes that waited 1 and 2 cycles, at two word
+# positions of a group at least, and MINIMUM_HOLDS of each way of being held.
+MINIMUM_WAITS = {1: 16, 2: 8}
+MINIMUM_HOLDS = 4
+HOLDS = {(1, 1, 0): "held 1 cycle by a header", (1, 0, 1): "held 1 cycle by a parameter word",
+         (2, 0, 1): "held 2 cycles by both parameter words"}
+
 PROBE_LINE = re.compile(r"^(WAIT|SECTION_PROBE|RING_PROBE|RING_WIDTHS|RING_WAIT|RING_READ) ")
 PATTERNS = {
     "WAIT": re.compile(r"^WAIT \S*u_slice(\d)\.u_waits state (LOST|HEAD|SIDE|STATUS) index (\d) first (-?\d+) "
@@ -16,8 +23,8 @@ PATTERNS = {
     "RING_PROBE": re.compile(r"^RING_PROBE \S*u_slice(\d)\.u_waits sample_writes (\d+) wait0 (\d+) wait1 (\d+) "
                              r"wait2 (\d+) longer (\d+) unmatched (\d+) read_mismatches (\d+) other_reads (\d+)$"),
     "RING_WIDTHS": re.compile(r"^RING_WIDTHS \S*u_slice(\d)\.u_waits wait (\d) components((?: \d+){16})$"),
-    "RING_WAIT": re.compile(r"^RING_WAIT \S*u_slice(\d)\.u_waits symbol (\d+) last (\d) wait (\d+) header (\d) "
-                            r"parameters (\d) address (\d+) cycle (-?\d+)$"),
+    "RING_WAIT": re.compile(r"^RING_WAIT \S*u_slice(\d)\.u_waits symbol (\d+) word (\d+) last (\d) wait (\d+) "
+                            r"header (\d) parameters (\d) address (\d+) cycle (-?\d+)$"),
     "RING_READ": re.compile(r"^RING_READ \S*u_slice(\d)\.u_waits symbol (\d+) wait (\d+) widths (\d+) (\d+) (\d+) "
                             r"(\d+)$"),
 }
@@ -99,15 +106,19 @@ def waits(log, label):
             text += f", {bad} wait cycles without a full output FIFO or with a move"
         check(bool(cycles) and bad == 0, text)
 
-    # the bench's directed egress stop, reported for the record
-    if log.stop:
-        first, last = log.stop
-        inside = [record for record in log.records["WAIT"] if first <= record[3] <= last]
-        listed = ", ".join(f"slice {s} {name} word {index} {length} cycles from {start}"
-                           for s, name, index, start, length in sorted(inside))
-        missing = [state for state in WAIT_STATES if state not in {record[1] for record in inside}]
-        print(f"note: waits starting in the directed stop, cycles {first} to {last}: {listed or 'none'}"
-              + (f"; none in {', '.join(missing)}" if missing else ""))
+    # each state must also be entered in the bench's directed egress stop alone
+    if log.stop is None:
+        check(False, f"{label}: the bench printed no directed egress stop")
+        return
+    first, last = log.stop
+    inside = [record for record in log.records["WAIT"] if first <= record[3] <= last]
+    listed = ", ".join(f"slice {s} {name} word {index} {length} cycles from {start}"
+                       for s, name, index, start, length in sorted(inside))
+    missing = [state for state in WAIT_STATES if state not in {record[1] for record in inside}]
+    text = f"{label}: waits entered in the directed stop, cycles {first} to {last}: {listed or 'none'}"
+    if missing:
+        text += f", none in {', '.join(missing)}"
+    check(not missing, text)
 
 
 def ring(log, label):
@@ -122,22 +133,38 @@ def ring(log, label):
     for slice_index, writes, _, one, two, longer, unmatched, mismatches, _ in sorted(log.records["RING_PROBE"]):
         coded = [record[3:] for record in reads[slice_index]]
         narrow = [widths for widths in coded if min(widths) < FULL_WIDTH]
-        symbols = sorted({record[1] for record in waited[slice_index]})
-        headers = sum(record[4] for record in waited[slice_index])
-        parameters = sum(record[5] for record in waited[slice_index])
-        text = (f"{label}: slice {slice_index}, {writes} rotated words written, {one} waited 1 cycle and {two} "
-                f"waited 2, {headers} held by a header and {parameters} by parameter words, symbols {symbols}, "
+        kinds = {kind: 0 for kind in HOLDS}
+        words = {wait: set() for wait in MINIMUM_WAITS}
+        for _, _, word, _, wait, header, parameters, _, _ in waited[slice_index]:
+            kind = (wait, header, parameters)
+            if kind in kinds:
+                kinds[kind] += 1
+            if wait in words:
+                words[wait].add(word)
+        held = ", ".join(f"{count} {HOLDS[kind]}" for kind, count in kinds.items())
+        text = (f"{label}: slice {slice_index}, {writes} rotated words written, {one} waited 1 cycle, {two} waited 2 "
+                f"and {longer} longer ({held}), at {len(words[1])} and {len(words[2])} word positions of a group, "
                 f"{len(coded)} of them read, {len(coded) - len(narrow)} at width {FULL_WIDTH} in all four components")
         problems = []
+        for wait, count in ((1, one), (2, two)):
+            if count < MINIMUM_WAITS[wait]:
+                problems.append(f"fewer than {MINIMUM_WAITS[wait]} waited {wait} cycles")
+            if len(words[wait]) < 2:
+                problems.append(f"the words that waited {wait} cycles share one position")
+        for kind, count in kinds.items():
+            if count < MINIMUM_HOLDS:
+                problems.append(f"fewer than {MINIMUM_HOLDS} {HOLDS[kind]}")
         if longer:
             problems.append(f"{longer} waited more than 2 cycles")
         if unmatched or mismatches:
             problems.append(f"{unmatched} writes and {mismatches} reads not matched by the probe")
         if len(coded) != one + two:
             problems.append("a waited word was not read back once")
+        if narrow:
+            problems.append(f"{len(narrow)} coded below width {FULL_WIDTH}")
         if problems:
             text += ", " + ", ".join(problems)
-        check(one > 0 and two > 0 and not narrow and not problems, text)
+        check(not problems, text)
 
     exercised = set()
     with_wait = set()
