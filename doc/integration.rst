@@ -12,10 +12,10 @@ is specified in the interface specification. This note covers what the chip
 needs to place, power, clock, reset, test and time the block.
 
 Figures that only a flow run can give (insertion delay, slack, IR drop, cell
-count) are kept in the run records, see ``runs/README.rst``. Release 1.0 was
-signed off by one clean ``make signoff`` (run ``clean-02``); the figures
-below are those of the later state with the query-built partition tree,
-signed off stage by stage (``slice-18``, ``top-23``).
+count) are kept in the run records, see ``runs/README.rst``. The figures
+below are those of release 1.1, signed off by one clean ``make signoff``
+(run ``clean-03``), which rebuilt ``slice-18`` and ``top-23`` to the last
+digit.
 
 Deliverables
 ------------
@@ -412,11 +412,9 @@ figures are in the run records.
 Known limits
 ------------
 
-* Both levels pass the sign-off command (``slice-18``, ``top-23``), and
-  flat timing passes (``flat-06``), but this state has not yet been through
-  one clean ``make signoff``. Release 1.0 (``clean-02``, stock partition
-  tree) has a mean clock arrival of 637.9 ps at SS, 614.2 ps at SS in its
-  views, against the plan's 550 ps.
+* Release 1.0 (``clean-02``, stock partition tree) has a mean clock
+  arrival of 637.9 ps at SS, 614.2 ps at SS in its views, against the
+  plan's 550 ps. Release 1.1 (``clean-03``) meets it with 489.4 ps.
 * The partitions' registers run 18.5 ps behind the spine's at FF and 9.9 ps
   at TT, and 3.9 ps ahead at SS, because their own trees slow down less
   from FF to SS than the spine's chains. Flat timing covers the buses across

@@ -44,3 +44,4 @@ slice-18,2026-12-24,07f9781,uac_slice,final,4.1,0.0,3.7,0,0,54095,7846
 flat-06,2026-12-24,d411039,uac flat,final,37.5,0.0,7.2,,,,
 top-23,2026-12-24,d411039,uac,final,35.4,0.0,7.2,0,0,20412,
 clean-02,2026-12-24,1523b78,both,final,15.2,0.0,1.2,0,0,,
+clean-03,2026-12-24,f03588f,both,final,4.1,0.0,3.7,0,0,,
