@@ -19,7 +19,7 @@
       "+case=errors",
       "+case=overflow",
       "+case=reset +initial_reset=16 +random_start +verilator+rand+reset+2 +verilator+seed+21",
-      "+case=stall +ready=random +seed=1",
+      "+case=stall +ready=random +seed=1 +low_max=360 +stall_max=340",
       "+case=lost +loss +ready=hold +hold_cycles=5500",
       "+case=reset +ready=random +seed=7 +reset_junk +initial_reset=16 +random_start +verilator+rand+reset+2 +verilator+seed+22"
     ]

@@ -350,9 +350,20 @@ the five skid-control flops in a module of its own, since a registered ready
 loses or repeats beats. This path has the narrowest window of the block. Its
 650 ps of input delay count from the register at the mean clock arrival, and
 the gate's enable is checked at the gate's clock pin, one gate and one leaf
-ahead of the bank. In run ``top-23`` it meets setup at SS with 35.4 ps to
-spare (into ``skid_write``) and hold at every corner, so the MAC may give ``out_ready`` as late as the 650 ps of the
-port budget.
+ahead of the bank. In runs ``top-23`` and ``clean-03`` it meets setup at
+SS with 35.4 ps to spare (into ``skid_write``) and hold at every corner, so
+the MAC may give ``out_ready`` as late as the 650 ps of the port budget.
+
+The MAC must also keep ``out_ready`` high often enough for the SMP rings to
+drain. At the line rate with B = 384 a slice starts a group every 1,046
+cycles, and the eight sections of a group take about 650 cycles of the two
+lanes with ``out_ready`` high. A ring holds the group being written and the
+one being sent with 58 words to spare, so groups are lost, and reported in
+LOST sections, once ``out_ready`` stays low for too much of any 1,046
+cycles. In the testbench a low stretch of 380 cycles in every 1,046 lost no
+group at any of 150 phases, and one of 390 lost groups at 84 of them. Its
+stall run holds random ``out_ready`` to at most 360 low cycles in any 1,046
+and sees no loss, which is the figure we give the MAC.
 
 Timing the block in the chip
 ----------------------------

@@ -1130,6 +1130,9 @@ module uac_tb;
     $display("ready: %s, %0d low cycles, %0d stalls, longest %0d, 1-0-1 with a waiting beat %0d, 0-1 %0d",
              ready_pattern.mode, ready_pattern.low_cycles, ready_pattern.stalls, ready_pattern.longest_low,
              ready_pattern.dips_with_valid, ready_pattern.rises_with_valid);
+    if (ready_pattern.mode inside {"random", "periodic"})
+      $display("ready: at most %0d low cycles in any %0d, %0d low cycles driven high by the cap of %0d",
+               ready_pattern.window_lows_most, ready_pattern.WINDOW, ready_pattern.capped_cycles, ready_pattern.low_max);
     if (last_on_idle_lane != 0)
       $display("note: out_last set on a lane without its keep bit in %0d cycles", last_on_idle_lane);
     $display("SUMMARY case %s: %0d cycles, %0d beats, %0d resets, %0d words, %0d sections seen (%0d cut, %0d LOST), %0d expected, %0d missing, %0d status, errors %0d",

@@ -14,14 +14,20 @@ module uac_tb_ready (
   localparam int BURST = 2;
   localparam int STALL = 3;
 
+  // one group at the line rate
+  localparam int WINDOW = 1046;
+
   string mode;
   int seed;
   int stall_max;
+  int low_max;
+  int low_phase;
   int hold_cycles;
 
   int episode;
   int remaining;
   bit hold_started;
+  logic [31:0] random_state;
 
   int low_cycles;
   int stalls;
@@ -29,8 +35,15 @@ module uac_tb_ready (
   int low_run;
   int dips_with_valid;
   int rises_with_valid;
+  int capped_cycles;
   logic [1:0] ready_history;
   logic [1:0] valid_history;
+
+  // low cycles among the last WINDOW values driven
+  bit low_history [WINDOW];
+  int history_at;
+  int window_lows;
+  int window_lows_most;
 
   // windows around resets, which override the mode
   int window_first [$];
@@ -61,17 +74,24 @@ module uac_tb_ready (
   initial begin
     mode = "always";
     seed = 1;
-    stall_max = 300;
+    stall_max = 340;
+    low_max = 360;
+    low_phase = 0;
     hold_cycles = 6000;
     void'($value$plusargs("ready=%s", mode));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("stall_max=%d", stall_max));
+    void'($value$plusargs("low_max=%d", low_max));
+    void'($value$plusargs("phase=%d", low_phase));
     void'($value$plusargs("hold_cycles=%d", hold_cycles));
-    if (!(mode inside {"always", "random", "hold", "choppy", "low"})) begin
+    if (!(mode inside {"always", "random", "hold", "choppy", "low", "periodic"})) begin
       $display("ERROR: unknown +ready=%s, taken as always", mode);
       mode = "always";
     end
     void'($urandom(seed));
+    random_state = 32'(seed) * 32'h9E3779B9 ^ 32'h2545F491;
+    if (random_state == '0)
+      random_state = 32'h2545F491;
     episode = HIGH_RUN;
     remaining = 0;
     hold_started = 0;
@@ -81,10 +101,25 @@ module uac_tb_ready (
     low_run = 0;
     dips_with_valid = 0;
     rises_with_valid = 0;
+    capped_cycles = 0;
+    foreach (low_history[k])
+      low_history[k] = 0;
+    history_at = 0;
+    window_lows = 0;
+    window_lows_most = 0;
     ready_history = 2'b11;
     valid_history = 2'b00;
     out_ready = 1'b1;
   end
+
+  // Random mode draws from the bench's own xorshift generator, seeded by +seed, because
+  // $urandom gives other sequences under other Verilator releases.
+  function automatic int draw(input int range);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return int'(random_state % 32'(range));
+  endfunction
 
   // Random mode mixes high runs, single-cycle dips, bursts of random ready and stalls, so
   // the ready patterns 1, 0, 1 and 0, 1 meet a valid beat many times. Ready is high about 80%
@@ -92,28 +127,34 @@ module uac_tb_ready (
   function automatic logic random_ready();
     int pick;
     if (remaining == 0) begin
-      pick = int'($urandom % 100);
+      pick = draw(100);
       if (pick < 60) begin
         episode = HIGH_RUN;
-        remaining = 1 + int'($urandom % 48);
+        remaining = 1 + draw(48);
       end else if (pick < 85) begin
         episode = DIP;
         remaining = 1;
       end else if (pick < 98) begin
         episode = BURST;
-        remaining = 8 + int'($urandom % 48);
+        remaining = 8 + draw(48);
       end else begin
         episode = STALL;
-        remaining = 20 + int'($urandom % (stall_max > 20 ? stall_max - 19 : 1));
+        remaining = 20 + draw(stall_max > 20 ? stall_max - 19 : 1);
         stalls++;
       end
     end
     remaining--;
     case (episode)
       DIP, STALL: return 1'b0;
-      BURST: return logic'($urandom % 4 != 0);
+      BURST: return logic'(draw(4) != 0);
       default: return 1'b1;
     endcase
+  endfunction
+
+  // Periodic mode is low for low_max cycles from cycle +phase of every WINDOW, the densest
+  // pattern that the random mode's cap allows, to find the margin of the rule.
+  function automatic logic periodic_ready(input int at);
+    return ((at - low_phase) % WINDOW + WINDOW) % WINDOW >= low_max;
   endfunction
 
   // Choppy mode holds ready low for 8 to 120 cycles at a time, with 1 to 40 cycles high
@@ -148,28 +189,45 @@ module uac_tb_ready (
     valid_history = {valid_history[0], out_valid === 1'b1};
 
     // next cycle's ready
-    case (mode)
-      "random": out_ready <= random_ready();
-      "choppy": out_ready <= choppy_ready();
-      "low": out_ready <= 1'b0;
-      "hold": begin
-        if (!hold_started && rst_n === 1'b1 && out_valid === 1'b1) begin
-          hold_started = 1;
-          remaining = hold_cycles;
-          stalls++;
-        end
-        if (remaining > 0) begin
-          remaining--;
-          out_ready <= 1'b0;
-        end else
-          out_ready <= 1'b1;
-      end
-      default: out_ready <= 1'b1;
-    endcase
     begin
       logic ready;
+      logic next;
+      case (mode)
+        "random": next = random_ready();
+        "choppy": next = choppy_ready();
+        "low": next = 1'b0;
+        "periodic": next = periodic_ready(cycle + 1);
+        "hold": begin
+          if (!hold_started && rst_n === 1'b1 && out_valid === 1'b1) begin
+            hold_started = 1;
+            remaining = hold_cycles;
+            stalls++;
+          end
+          next = remaining == 0;
+          if (remaining > 0)
+            remaining--;
+        end
+        default: next = 1'b1;
+      endcase
+
+      // The random pattern keeps at most low_max low cycles in any WINDOW cycles, the
+      // bench's rule for an egress that loses no group. A low cycle past that is driven
+      // high, and a stall that meets the cap ends there.
+      if (mode == "random" && next == 1'b0 && window_lows - int'(low_history[history_at]) >= low_max) begin
+        next = 1'b1;
+        capped_cycles++;
+        if (episode == STALL)
+          remaining = 0;
+      end
       if (window_ready(cycle + 1, ready))
-        out_ready <= ready;
+        next = ready;
+      out_ready <= next;
+
+      window_lows += int'(!next) - int'(low_history[history_at]);
+      low_history[history_at] = !next;
+      history_at = history_at == WINDOW - 1 ? 0 : history_at + 1;
+      if (window_lows > window_lows_most)
+        window_lows_most = window_lows;
     end
   end
 
