@@ -78,7 +78,8 @@ SLICE_FLOORPLAN_RESULTS := $(addprefix $(SLICE_RESULTS)/,2_1_floorplan.odb 2_1_f
   2_floorplan.odb 2_floorplan.sdc)
 
 SLICE_GLOBAL_PLACE_INPUTS := $(SLICE_RESULTS)/2_floorplan.sha256 flow/slice/layout.mk \
-  flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/slice/memories.tcl flow/slice/pins.tcl
+  flow/common/scan_stitch.tcl flow/common/scan_ports.tcl flow/slice/memories.tcl flow/slice/pins.tcl \
+  flow/slice/place_post.tcl flow/slice/spares.tcl flow/common/spares.tcl
 SLICE_GLOBAL_PLACE_RESULTS := $(addprefix $(SLICE_RESULTS)/,3_1_place_gp_skip_io.odb \
   3_2_place_iop.odb 3_3_place_gp.odb)
 

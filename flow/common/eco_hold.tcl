@@ -42,7 +42,7 @@ proc sole_drivers {pin depth} {
       break
     }
     set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} {
       break
     }
     lappend found $inst
@@ -112,7 +112,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set over 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] ne "CORE"} {
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
       continue
     }
     foreach iterm [$inst getITerms] {

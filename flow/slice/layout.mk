@@ -14,7 +14,11 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # placement
-export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/slice/place_post.tcl
+# Spare clusters on a grid of this pitch leave every point of the logic area
+# within about 15 um of one (half the diagonal), inside the 25 um that a
+# metal-only ECO is planned for. A 103.68 um core takes five columns.
+export SPARE_PITCH = 20.7
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_STRIP = 4.0
 export SCAN_PINS_WEST = 1

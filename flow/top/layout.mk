@@ -25,7 +25,14 @@ export MIN_CLK_ROUTING_LAYER = M6
 
 # placement
 # The spine's chains start and end at the south pins, so the top stitches them itself.
-export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/top/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/top/place_post.tcl
+# Spare clusters: along the spine none further apart than 40 um, and five
+# shares across the core in the bands and channels that rows cross from edge
+# to edge, which leaves every point of those rows within about 30 um of one.
+# The merge strip is 58.6 um tall, so its row of clusters takes six shares.
+export SPARE_SPINE_SPACING = 40.0
+export SPARE_ACROSS = 5
+export SPARE_MERGE_ACROSS = 6
 export SCAN_CHAINS = 32 33 34 35
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5 M7

@@ -40,7 +40,8 @@ TOP_FLOORPLAN_RESULTS := $(addprefix $(TOP_RESULTS)/,2_1_floorplan.odb 2_1_floor
   2_floorplan.odb 2_floorplan.sdc)
 
 TOP_PLACE_INPUTS := $(TOP_RESULTS)/2_floorplan.sha256 flow/top/layout.mk flow/top/resize.tcl \
-  flow/top/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/resize.tcl
+  flow/top/scan_stitch.tcl flow/common/scan_ports.tcl flow/common/resize.tcl \
+  flow/top/place_post.tcl flow/top/spares.tcl flow/common/spares.tcl
 TOP_PLACE_RESULTS := $(addprefix $(TOP_RESULTS)/,3_1_place_gp_skip_io.odb \
   3_2_place_iop.odb 3_3_place_gp.odb 3_4_place_resized.odb 3_5_place_dp.odb \
   3_place.odb 3_place.sdc)
