@@ -19,6 +19,8 @@ export POST_GLOBAL_PLACE_TCL = $(UAC_ROOT)/flow/slice/place_post.tcl
 # within about 15 um of one (half the diagonal), inside the 25 um that a
 # metal-only ECO is planned for. A 103.68 um core takes five columns.
 export SPARE_PITCH = 20.7
+# The macros' row halo, which the flow passes to the floorplan stage alone
+export SPARE_MACRO_HALO = $(MACRO_ROWS_HALO_X)
 export SCAN_CHAINS = 0 1 2 3
 export SCAN_STRIP = 4.0
 export SCAN_PINS_WEST = 1

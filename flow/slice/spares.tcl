@@ -13,7 +13,7 @@ proc um {value} {
 }
 
 # macros with their row halo and room for a cluster
-set clearance [expr {$::env(MACRO_ROWS_HALO_X) + $::spare_strip_um / 2}]
+set clearance [expr {$::env(SPARE_MACRO_HALO) + $::spare_strip_um / 2}]
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
