@@ -74,6 +74,8 @@ step slice-place make slice-place NUM_CORES="$flow_cores"
 step slice-floorplan-check openroad -python -exit scripts/check_floorplan.py build/flow/uac_slice/results/asap7/uac_slice/base/3_place.odb
 step slice-slvt-check openroad -python -exit scripts/check_vt.py build/flow/uac_slice/results/asap7/uac_slice/base/3_place.odb
 step slice-scan-shift bash tests/scan/run.sh --slice-only build/flow/uac_slice/results/asap7/uac_slice/base/3_place.odb
+step slice-spares-check openroad -python -exit scripts/check_spares.py build/flow/uac_slice/results/asap7/uac_slice/base/3_place.odb
+step spares-check-fails-on-bad-input openroad -python -exit tests/spares/test_check_spares.py build/flow/uac_slice/results/asap7/uac_slice/base/3_place.odb
 step slice-abstract make slice-abstract NUM_CORES="$flow_cores"
 
 # spine synthesis on the partition's views, and its constraints

@@ -65,6 +65,9 @@ check floorplan-slice openroad -python -exit scripts/check_floorplan.py "$slice_
   --synth build/flow/uac_slice/results/asap7/uac_slice/base/1_synth.odb
 check floorplan-top openroad -python -exit scripts/check_floorplan.py "$top_final/6_final.odb" \
   --synth build/flow/uac/results/asap7/uac/base/1_synth.odb --lef build/flow/uac_slice/views/base/uac_slice.lef
+check spares-slice openroad -python -exit scripts/check_spares.py "$slice_final/6_final.odb"
+check spares-top openroad -python -exit scripts/check_spares.py "$top_final/6_final.odb"
+check spares-bad-input bash -c "openroad -python -exit tests/spares/test_check_spares.py $slice_final/6_final.odb && openroad -python -exit tests/spares/test_check_spares.py $top_final/6_final.odb"
 check slvt openroad -python -exit scripts/check_vt.py "$slice_final/6_final.odb" "$top_final/6_final.odb"
 check ir-split python3 scripts/check_ir.py
 check scan-shift bash tests/scan/run.sh "$slice_final/6_final.odb" "$top_final/6_final.odb"
