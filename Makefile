@@ -295,4 +295,5 @@ slice-report:
 
 -include flow/top/top.mk
 include flow/handoff.mk
+include flow/pictures.mk
 include flow/buses.mk

@@ -1,6 +1,7 @@
 # Floorplan picture of the routed top: openroad -python -exit scripts/floorplan_picture.py TOP_DB SLICE_DB PNG
 import argparse
 import os
+import re
 import struct
 import sys
 import zlib
@@ -33,6 +34,9 @@ MERGE_EDGE = (50, 120, 50)
 CLOCK = (230, 0, 0)
 CLOCK_TAP = (230, 0, 230)
 CLOCK_EDGE = (0, 0, 0)
+SPARE = (0, 190, 255)
+SPARE_EDGE = (0, 0, 0)
+SPARE_NAME = re.compile(r"(spare_\d+_\d+)_")
 PIN_COLOURS = {"south": (120, 40, 160), "north": (0, 130, 130), "west": (230, 0, 0), "east": (90, 90, 90)}
 PIN_COLOUR_NAMES = {"south": "purple", "north": "teal", "west": "red", "east": "grey"}
 
@@ -51,7 +55,7 @@ DIGITS = {
 
 
 def fail(message):
-    sys.exit(f"floorplan_picture: {message}")
+    sys.exit(f"{os.path.splitext(os.path.basename(sys.argv[0]))[0]}: {message}")
 
 
 def load(path):
@@ -65,20 +69,21 @@ def load(path):
 
 
 class Canvas:
-    def __init__(self, die, dbu):
+    def __init__(self, die, dbu, um_per_pixel=UM_PER_PIXEL):
         self.die = die
         self.dbu = dbu
-        self.die_width = round(die.dx() / dbu / UM_PER_PIXEL)
-        self.die_height = round(die.dy() / dbu / UM_PER_PIXEL)
+        self.um_per_pixel = um_per_pixel
+        self.die_width = round(die.dx() / dbu / um_per_pixel)
+        self.die_height = round(die.dy() / dbu / um_per_pixel)
         self.width = self.die_width + 2 * MARGIN
         self.height = self.die_height + 2 * MARGIN
         self.pixels = bytearray(WHITE * (self.width * self.height))
 
     def column(self, x):
-        return MARGIN + (x - self.die.xMin()) / self.dbu / UM_PER_PIXEL
+        return MARGIN + (x - self.die.xMin()) / self.dbu / self.um_per_pixel
 
     def row(self, y):
-        return MARGIN + self.die_height - (y - self.die.yMin()) / self.dbu / UM_PER_PIXEL
+        return MARGIN + self.die_height - (y - self.die.yMin()) / self.dbu / self.um_per_pixel
 
     # Boxes smaller than the minimum grow about their centre, so thin fences and wires stay visible.
     def box(self, rect, minimum=1):
@@ -185,6 +190,21 @@ def output_net(inst):
         if iterm.isOutputSignal() and iterm.getNet() is not None:
             return iterm.getNet()
     return None
+
+
+# spare_<row>_<column>_<cell> grouped by cluster, each with the box around its cells
+def spare_clusters(block):
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(match.group(1), []).append(inst)
+    boxes = {}
+    for name, insts in clusters.items():
+        cells = [inst.getBBox() for inst in insts]
+        boxes[name] = odb.Rect(min(cell.xMin() for cell in cells), min(cell.yMin() for cell in cells),
+                               max(cell.xMax() for cell in cells), max(cell.yMax() for cell in cells))
+    return boxes, sum(len(insts) for insts in clusters.values())
 
 
 def pin_edge(box, die):
@@ -299,6 +319,12 @@ def main():
         else:
             canvas.mark(x, y, 7, CLOCK, CLOCK_EDGE)
 
+    # spare clusters of the spine
+    spares, spare_cells = spare_clusters(block)
+    for cluster in spares.values():
+        canvas.fill(canvas.box(cluster, 7), SPARE)
+        canvas.outline(canvas.box(cluster, 7), SPARE_EDGE)
+
     # pins, marked outside the die edge
     canvas.outline(canvas.box(die), DIE_EDGE)
     names_by_edge = {}
@@ -325,11 +351,13 @@ def main():
     orientations = " ".join(str(partition.getOrient()) for partition in partitions)
     print(f"floorplan picture {args.png}: {canvas.width} x {canvas.height} px at {UM_PER_PIXEL} um a pixel, "
           f"{len(partitions)} partitions ({orientations}), {sram_count} SRAMs, {len(STATIONS)} stations, "
-          f"{len(clock_cells) - len(taps)} clock buffers and {len(taps)} taps")
+          f"{len(clock_cells) - len(taps)} clock buffers and {len(taps)} taps, "
+          f"{len(spares)} spare clusters of {spare_cells} cells")
     pins = "; ".join(f"{PIN_COLOUR_NAMES[edge]} {edge} pins ({pin_groups(names)})"
                      for edge, names in sorted(names_by_edge.items()))
     print(f"legend: light blue partitions with their slice number; dark blue SRAMs; orange spine stations; "
-          f"green merge strip; red clock entry, root and trunk buffers with their wires; magenta clock taps; {pins}")
+          f"green merge strip; red clock entry, root and trunk buffers with their wires; magenta clock taps; "
+          f"{'cyan spare clusters; ' if spares else ''}{pins}")
 
 
 if __name__ == "__main__":

@@ -205,10 +205,3 @@ top-clock-report:
 	  RUN_SCRIPT=$(ROOT)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$(corner) \
 	  CLOCK_CORNER=$(corner) CLOCK_STAGE=$(TOP_CLOCK_STAGE) &&) true
 
-# Floorplan picture of the routed top for the README, from the final databases as they stand.
-# TOP_FLOORPLAN_PICTURE names the PNG, and the legend goes to stdout.
-TOP_FLOORPLAN_PICTURE ?= $(TOP_WORK)/reports/asap7/uac/base_eco/floorplan.png
-.PHONY: top-floorplan-picture
-top-floorplan-picture:
-	openroad -python -threads 1 -exit scripts/floorplan_picture.py $(TOP_ECO_RESULTS)/6_final.odb \
-	  $(SLICE_ECO_RESULTS)/6_final.odb $(TOP_FLOORPLAN_PICTURE)
