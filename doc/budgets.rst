@@ -175,10 +175,10 @@ Scan ports
 
 The scan ports are timed in func too, because ``SDFHx1`` has an
 unconditioned check on ``SI``. At the top the south pins have only 500 ps,
-which leaves 250 ps for a route of about 400 um, and the pins of pairs 2 and
-3 stand 360 to 700 um from the south edge. So each slice chain is registered
-twice in the spine, once at the south pins and once in its pair tap, in both
-directions, like the data buses. The register in the pair tap drives the
+which leaves 250 ps for a route of about 400 um, and the scan pins of pairs 2
+and 3 stand about 460 to 810 um from the south edge. So each slice chain is
+registered twice in the spine, once at the south pins and once in its pair
+tap, in both directions, like the data buses. The register in the pair tap drives the
 slice's ``scan_in`` and takes its ``scan_out``, a hop as short as that of
 ``bc_data``, so the slice gives these ports the ordinary 750 ps and the
 chains start and end at flops beside the pins.
@@ -215,10 +215,10 @@ beside their pins.
    * - ``scan_out``
      - 33
 
-The slice came out larger than the plan's 86.4 x 172.8 um, and the merge
-has since moved into its own strip north of pair 3, which gives slice 0 the
-return hop of 390 um and 305 ps in the table above, still far inside its
-750 ps. These are estimates before the clock tree and routing, and the
+The slice came out larger than the first plan's 86.4 x 172.8 um and was
+fixed at 103.68 x 207.36 um, and the merge has since moved into its own strip
+north of pair 3. That gives slice 0 the return hop of 390 um and 305 ps in the
+table above, still far inside its 750 ps. These are estimates before the clock tree and routing, and the
 slow-corner view of the SRAM is its typical one with 10% derate.
 
 Hold at the fast corner

@@ -269,3 +269,89 @@ structure with a budget. A review of that revision found four more cases.
        top joins each partition with that figure.
      - Flat timing (``flat-03``), and the joined means of both levels in the
        top clock record (``top-17``)
+
+Spare cells and the formal proof
+--------------------------------
+
+Release 1.2 adds clusters of spare cells to the base layers of both levels,
+so that a late fix can be made in metal only, and proves every equivalence
+point. Nothing else changes. The plan for it was read against the
+requirements and the flow and records of release 1.1, and five cases were
+found, all in the spare cells. Runs ``slice-19`` and ``top-24`` rebuild the
+two levels with the clusters in, and ``clean-04`` is the release's
+``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan's cluster named ``NOR2xp5``, which ASAP7 does not make (its
+       NOR2 comes as ``xp33``, ``xp67``, ``x1``, ``x1p5`` and ``x2``).
+       Creating that cell finds no master and stops the partition's
+       placement stage, in CI as in ``make signoff``.
+     - high
+     - ``NOR2xp67``, and every master of the cluster is taken by name from
+       the kit's LEFs. The script stops with the missing name if a master is
+       not in the loaded libraries.
+     - CI of the landing that brings the clusters in (``.ci/run``, partition
+       flow through placement), ``top-24`` for the top
+   * - E2
+     - Spare flops of a plain type (``DFFHQNx1``) fail the full-scan item of
+       the floorplan check at both levels, which takes every flop to be a
+       scan flop. A flop that an ECO later took into use would also be off
+       the chains.
+     - high
+     - The spare flops are ``SDFHx1``, with data tied low, scan enable on
+       ``scan_en`` and clock on ``clk``. They are created before scan
+       stitching, which puts them on the chains like any other flop, and
+       the top's spare flops only on the top's own chains.
+     - Floorplan check, the ``chains`` item of the spare check
+       (``scripts/check_spares.py``) and scan shift through all 36 chains,
+       with the spares in (``slice-19``, ``top-24``, ``clean-04``)
+   * - E3
+     - An ECO flop hung by hand on the nearest leaf net lands on a gated leaf
+       about half the time, since the partition has 428 gate copies against
+       443 ungated leaf buffers. Such a flop loads only while an unrelated
+       enable is high.
+     - high
+     - The spare flops are on ``clk`` when the clock tree is built, so the
+       tree builder puts them on ungated leaves, and an ECO never moves a
+       flop's clock.
+     - The ``clock`` item of the spare check, every spare flop on an
+       ungated leaf, on the routed databases of ``slice-19``, ``top-24`` and
+       ``clean-04``
+   * - E4
+     - The planned counts did not meet the plan's own distances. One cluster
+       on the spine axis leaves the ends of the merge strip about 126 um
+       away against 40. One cluster in an 84 um enclosed SRAM channel leaves
+       its far end 42 um away against 25. A station's spare placed outside
+       the station's group is pushed out of its exclusive fence.
+     - medium
+     - Six clusters across the merge strip and a line across every other
+       band and channel that spans the core, two in each enclosed channel at
+       a quarter and three quarters of its height, station spares in the
+       station's group, and the distance measured over the rows that hold
+       design cells. The partition has 40 clusters and the top 60.
+     - The ``distance`` item of the spare check on both routed levels
+       (25 um in the partition, 40 um at the top), which fails on a
+       database with a cluster removed (``tests/spares``)
+   * - E5
+     - A metal-only ECO cannot close hold or slew the way the flow does,
+       because a flavour swap and a new hold cell both change the base
+       layers. Two spare ``BUFx2`` add only about 30 ps at FF, against the
+       50 ps or so that an SRAM input needs.
+     - medium
+     - Every cluster carries one ``HB2xp67``, one ``HB4xp67`` and one LVT
+       ``BUFx4``, and a metal-only ECO closes hold and slew with spare cells
+       and wiring alone.
+     - The ``clusters`` item of the spare check (both hold cells in every
+       cluster) on both routed levels. The metal-only ECO of the next
+       release, whose sign-off checks the base layers through its
+       ``[frozen]`` table with ``base_layers``, will cover the rest. That
+       ECO belongs to the next release and has not been run

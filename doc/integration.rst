@@ -9,7 +9,8 @@ sees only the top's ports: one clock, one synchronous reset, the ingress
 from the low-PHY FFT on the south edge, the two-lane egress toward the
 fronthaul MAC on the north edge, and 36 scan chains. What those ports carry
 is specified in the interface specification. This note covers what the chip
-needs to place, power, clock, reset, test and time the block.
+needs to place, power, clock, reset, test and time the block, and how a
+metal-only fix takes its spare cells.
 
 Figures that only a flow run can give (insertion delay, slack, IR drop, cell
 count) are kept in the run records, see ``runs/README.rst``. The figures
@@ -92,7 +93,7 @@ chip routes nothing across it.
 Every signal pin but the clock lies within the spine's span of its edge,
 36 um wide and centred on the die's vertical centre line (x 108.92 to
 144.92 um), where the pin placer puts it on M5 or M7. The clock pin is on
-M6 at the middle of the west edge, in the channel between pairs 1 and 2
+M6 near the middle of the west edge, in the channel between pairs 1 and 2
 (y 453.57 um, channel 449.28 to 457.92 um). ``in_data`` and ``out_data`` are placed as
 groups in bit order, so the FFT and the MAC see the bus in order across the
 edge. The partitions' own pins all lie on their spine-facing edge, on M4 and
@@ -419,6 +420,217 @@ extraction rules, so one SPEF of each level serves every corner.
 the pins of all eight copies, and it fails on a violation, an unannotated
 driver, a cell without a Liberty view or a report it cannot read. Its
 figures are in the run records.
+
+Spare cells
+-----------
+
+From release 1.2 both levels carry spare cells in their base layers, so
+that a fix found late can be made in metal only. They stand in clusters of
+19 cells. The flow
+creates each cluster as one group after global placement, so legalization,
+the clock tree, repair, scan stitching and fill all see it. The spare cells
+are in the hand-off netlists and layouts like any other cell.
+
+.. list-table:: Cells of one cluster
+   :header-rows: 1
+
+   * - Cell
+     - Master
+     - Count
+     - Use
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - Holds every gate input and both flops' data inputs low, through the
+       cluster's net ``spare_<row>_<column>_low``
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - Inversion, for example of a spare flop's ``QN``
+   * - ``buf_0``, ``buf_1``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - Buffering
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 2
+     - Two-input logic
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2xp67_ASAP7_75t_R``
+     - 2
+     - Two-input logic, or an inverter with one input left low
+   * - ``aoi22_0``, ``aoi22_1``
+     - ``AOI22xp5_ASAP7_75t_R``
+     - 2
+     - AND-OR-invert, such as a multiplexer with an inverter, or a NAND2
+       with one pair left low
+   * - ``oai22_0``, ``oai22_1``
+     - ``OAI22xp5_ASAP7_75t_R``
+     - 2
+     - OR-AND-invert, or a NAND2 with one input of each pair left low
+   * - ``xor2_0``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - Comparison and parity, or a buffer with one input left low
+   * - ``hold2_0``
+     - ``HB2xp67_ASAP7_75t_R``
+     - 1
+     - Hold delay, about 28 ps at FF and 54 ps at SS
+   * - ``hold4_0``
+     - ``HB4xp67_ASAP7_75t_R``
+     - 1
+     - Hold delay, about 45 ps at FF and 88 ps at SS
+   * - ``fast_0``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - Fast driver (LVT) for the slew of a long or heavily loaded net
+   * - ``flop_0``, ``flop_1``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - Register, the design's own scan flop
+   * - Total
+     -
+     - 19
+     -
+
+The hold delays are those of the kit's RVT Liberty for a rising output, at
+20 ps of input slew into 1.44 fF.
+
+The gates have their inputs on the tie net and their outputs open. The tie
+cell, the gates and the tie net are ``dont_touch``, so repair neither removes
+nor resizes them. Each spare flop has its data input on the tie net, its scan
+enable on ``scan_en`` and its clock on ``clk``. The flops are left free,
+since a ``dont_touch`` flop would stop the tree builder, which puts them on
+ungated leaves. Scan stitching puts them on the chains of their level, where
+their ``QN`` drives only the next flop's scan input.
+
+Counts and cost
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Spare flops
+     - Cell area
+   * - ``uac_slice``, each copy
+     - 40
+     - 760
+     - 80
+     - 83.4 um2
+   * - ``uac``, the spine
+     - 60
+     - 1,140
+     - 120
+     - 125.1 um2
+   * - The whole block
+     - 380
+     - 7,220
+     - 760
+     - 792.3 um2
+
+In the partition the spares come to about 1.4% of the 54,095 cells of the
+routed partition of release 1.1, 1.1% of its 7,846.1 um2 of cell area and
+0.4% of its core. The outline, the pins and every limit stay as they are.
+At the top they come to about 5.6% of the 20,412 cells of the routed spine
+of release 1.1 and 4.2% of its 3,003.6 um2 of cell area. Each of the
+partition's four chains grows by about 20 flops and each of the spine's by
+about 30. The chain lengths of release 1.2 are [slice-19] in the partition
+and [top-24] in the spine.
+
+Where they are
+~~~~~~~~~~~~~~
+
+The partition's clusters are placed in its own coordinates, with the spine
+edge at x = 0 and the SRAM row along the north edge, as the design plan draws
+the east copy.
+
+.. list-table:: Cluster centres in the partition
+   :header-rows: 1
+
+   * - Group
+     - Clusters
+     - Centres (um)
+   * - Grid over the core
+     - 34
+     - x 10.37 + 20.74 ``c`` for columns ``c`` = 0 to 4, and y 10.61 +
+       20.68 ``r`` for rows ``r`` = 0 to 9. Rows 6 to 9 (y 134.70 and up)
+       have only column 0, because their other points fall on an SRAM or in
+       an enclosed pin channel
+   * - Enclosed SRAM pin channels
+     - 4
+     - x 54.04 (between the SMP and PRM memories) and 81.56 (between the PRM
+       and ROT memories), each at y 144.07 and 186.07
+   * - ``bc_*`` pins
+     - 1
+     - x 2.16, at the middle of the ``bc_*`` pins (about y 70)
+   * - ``ret_*`` pins
+     - 1
+     - x 2.16, at the middle of the ``ret_*`` pins (about y 126)
+
+At the top, 15 clusters stand at the stations, each inside its station's
+placement group: the ingress register, the trunk station, the four pair
+taps, the eight return stations and the egress bank. 26 stand in lines at
+mid-height across the bands and channels whose rows cross the whole core:
+four in the south band, four in each of the three channels between pairs,
+six in the merge strip and four in the north band. The other 19 stand on the
+spine's centre line between the stations, no two clusters near it more than
+40 um apart in height. The design plan derives these places from the reach
+of an ECO, which is 25 um in the partition and 40 um at the top from any row
+that holds design cells.
+
+Every cell of a cluster is named ``spare_<row>_<column>_<cell>``. Here
+``row`` and ``column`` are the y and x of the centre that the flow gave the
+cluster, in whole micrometres from the origin of the level that holds it, and
+``cell`` is the name in the cluster table. Legalization moves the cells by a
+few micrometres at most. For example, ``spare_114_52_aoi22_0`` is the first
+AOI22 of the partition's cluster at x 51.84, y 114.02 um, just south of the
+channel between the SMP and PRM memories.
+
+In the top each partition's clusters keep their names under the partition's
+instance. For ``u_slice<s>`` in pair ``p``, a cluster lies at
+y = 25.92 + 216 ``p`` + ``row``, and at x = 146.88 + ``column`` for the east
+copies (odd ``s``) or x = 106.92 - ``column`` for the mirrored west copies
+(even ``s``). So ``u_slice4/spare_114_52_aoi22_0`` lies near x 54.9,
+y 571.9 um of the top. The spine's own clusters are named from the top's
+origin. Each level's flow lists its clusters, with their kind and exact
+centre, in ``spares.txt`` among its reports
+(``build/flow/uac_slice/reports/asap7/uac_slice/base/`` and
+``build/flow/uac/reports/asap7/uac/base/``).
+
+Taking a spare in an ECO
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ECO on the base layers of release 1.2 changes wires and vias only. Every
+cell stays in its place with its master and its flavour.
+
+* A spare flop is taken by rewiring its data input and its output only. Its
+  ``D`` moves from the tie net to the new logic, and the new loads join
+  ``QN``, which is inverted (a spare ``INVx2`` gives the true value). Its
+  clock stays on ``clk``, its scan enable on ``scan_en``, and the flop stays
+  in its chain. Because it sits on an ungated leaf, a register that needs a
+  load enable gets it as a feedback multiplexer on ``D`` (an ``AOI22xp5``
+  and an ``INVx2``). A flop is never moved onto a clock gate's leaf net.
+* A spare gate is taken by moving the inputs that the fix uses from the tie
+  net to their signals and connecting its output. An input left on the tie
+  net stays low, so the gate is chosen to work with it, as the cluster table
+  shows.
+* Hold is closed with the cluster's ``HB2xp67`` and ``HB4xp67``, in series
+  if needed (about 73 ps at FF), and with spare ``BUFx2``. Slew is closed
+  with the LVT ``BUFx4`` and by rewiring. A flavour swap, a resize or a new
+  hold cell changes the base layers, so the flavour swaps of the flow's own
+  ECO stage must not run on a metal-only change.
+* OpenDB refuses to connect or disconnect a pin of a ``dont_touch`` cell
+  (``ODB-0369``, ``ODB-0370``) or a pin on a ``dont_touch`` net
+  (``ODB-0372``, ``ODB-0373``). An ECO script therefore clears the flag on
+  the cells and the tie net that it rewires, and sets it again on whatever
+  stays spare.
+
+The ECO's own sign-off configuration names the release 1.2 database in its
+``[frozen]`` table and keeps ``base_layers``, which fails on any cell added,
+removed, moved or resized.
 
 Known limits
 ------------

@@ -615,6 +615,7 @@ synthesis stage of each level into a folder of its own and adds up its
 report by module.
 
 .. Tables written by scripts/unit_cells.sh from the synthesis reports of both levels.
+.. The spare rows below each flow's count come from the placement stage, not from the script.
 
 .. list-table:: Partition cells after synthesis, LANES = 2
    :header-rows: 1
@@ -719,6 +720,11 @@ report by module.
      -
      - 50,442
      -
+   * - Spare cells, added after global placement
+     - ``spare_*``
+     - 40 clusters
+     - 760
+     - 1.5%
 
 .. list-table:: Spine cells after synthesis, without the 8 partition instances
    :header-rows: 1
@@ -788,11 +794,21 @@ report by module.
      -
      - 10,713
      -
+   * - Spare cells, added after global placement
+     - ``spare_*``
+     - 60 clusters
+     - 1,140
+     - 10.6%
 
 Each level's total is the count that the flow reports for the same RTL. The
 spine came to 11,451 cells before the egress bank took its load enable from
 a clock gate (``top-18``), which replaced a select at each of the 133 bank
 flops.
+
+The spare cells are not in the synthesized netlist. The flow adds them in
+clusters of 19 after global placement, as the integration notes describe, so
+their row stands below the flow's count and its share is taken against the
+synthesized total.
 
 The first plan estimated a partition at 24,000 cells and the spine at
 10,000, and its allocator by search at 5,500. Synthesis gives 50,442 and

@@ -18,9 +18,9 @@ Data flow
 ---------
 
 A beat enters at the south edge, is registered at the pins, and travels up
-the spine through a trunk station at the centre to the tap of its pair. The
-pair tap decodes the tag and drives the slice's ``bc_valid``. Every slice sees
-the beat four cycles after the port.
+the spine through a trunk station, halfway to the northernmost tap, to the tap
+of its pair. The pair tap decodes the tag and drives the slice's
+``bc_valid``. Every slice sees the beat four cycles after the port.
 
 Inside the slice the beat passes the pin register and an eight-beat input
 FIFO to the parser. Configuration beats are handled in one cycle. Samples go
@@ -31,7 +31,8 @@ allocator finds the widths that spending the budget one bit at a time would
 give, and the quantizer and packer read the group back from the ring and emit 64-bit words against
 credits from the merge.
 
-Each slice's words return through one station to the merge at the north end.
+Each slice's words return through one station to the merge, which has a
+strip of its own across the die between the last pair and the egress bank.
 The merge gives each waiting section a lane, two lanes in all, and the egress
 register bank at the north pins sends both lanes together under
 ``out_ready``.
@@ -150,34 +151,179 @@ one word every cycle.
 Floorplan
 ---------
 
-The die is about 240 x 765 um, north up. The spine runs north-south in the
-middle and is about 40 um wide. The eight partitions stand in four mirrored
-pairs, 8 um apart, pair 0 in the south. Even slices are on the west side
-(orientation ``MY``) and odd slices on the east (``R0``), so the pins of every
-partition face the spine.
+The die is 253.84 x 963.90 um, north up, with the core inset by 1.08 um. It
+is built around the partition's outline, which was fixed at RTL freeze. The
+spine runs north-south in the middle, and the eight partitions stand in four
+mirrored pairs beside it, pair 0 in the south. Even slices are on the west
+side (orientation ``MY``) and odd slices on the east (``R0``), so the pins of
+every partition face the spine.
 
-The partition is drawn as the east copy, with the spine on its west edge. It
-is about 86.4 x 172.8 um. The three SRAMs stand in a row in the north half,
-flush with the north edge, with their pins on the west side. The SMP memory is
-nearest the spine because it carries the most traffic, and the ROT memory is
-flush with the east edge. Each macro has a channel of about 10.8 um on its
-west side for the read registers and the hold buffers that the macro pins
-need. The logic fills the south half. The ``bc_*`` pins sit on the lower half
+.. list-table:: Die and spine
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Rule
+   * - Die width
+     - 253.84 um
+     - Two partitions, the 40 um spine, and 3.24 um at each side for the core
+       inset and the row halo of 2.16 um
+   * - Spine
+     - x 106.92 to 146.88 um
+     - The east copies start 20 um east of the die's centre line, rounded
+       to the 1.728 um grid that the site and every vertical track share,
+       and the west copies mirror them
+   * - Pair gap
+     - 8.64 um
+     - The least common multiple of the row height and the M4 and M6 track
+       pitches, so every partition sits on a row and its pins on the top's
+       tracks. This is also the channel that the clock entry runs in, between
+       pairs 1 and 2
+   * - Pairs
+     - Lower edge of pair ``p`` at 25.92 + 216 ``p`` um
+     - Four partitions and three gaps, 855.36 um
+   * - South band
+     - 25.92 um
+     - Ingress register, first reset stage and the slice chains' south scan
+       stage, at the south pins
+   * - Merge strip
+     - 60.48 um, y 881.28 to 941.76 um, across the whole core
+     - Section merge, between pair 3 and the egress bank
+   * - North band
+     - 22.14 um
+     - Egress bank at the north pins
+   * - Die height
+     - 963.90 um
+     - 25.92 + 855.36 + 60.48 + 22.14 um
+
+The first plan had a die of about 240 x 765 um. It grew with the partition,
+whose first synthesis gave about twice the estimated cells, and with the
+merge strip. The merge was first planned inside the spine, where its crossbar
+overflowed vertically by some 24,000 tracks at global route, and a strip of
+25.92 um still overflowed. The bus plan gives the position of every station,
+the stations' fences and the hops between them.
+
+Partition
+~~~~~~~~~
+
+The partition is 103.68 x 207.36 um, twice as high as wide, with the long
+west edge on the spine. The outline script chose it from the synthesized
+netlist at 52% utilization, in steps of 4.32 um across, and the flow now
+keeps it fixed (``SLICE_OUTLINE``). At the floorplan it holds 6,637.5 um2 of
+cells and 4,213.4 um2 of SRAM in a core of 21,443 um2, 50.6%. The rows run
+from 0.27 to 207.09 um, one row short of the outline at each end, so that the
+outer M1 rails stay inside it.
+
+We draw the east copy, with the spine on its west edge at x = 0. The three
+SRAMs stand in a row along the north edge, in orientation ``R0`` with their
+pins on the west side, on M4. Each one sits 0.288 um below the north edge so
+that its pins land on the M4 tracks. The SMP memory is nearest the spine
+because it carries the most traffic, and the ROT memory is flush with the
+east edge. A channel of 10.8 um on the west side of each macro holds its read
+register and the hold buffers that the macro pins need.
+
+.. list-table:: SRAM positions in the east copy
+   :header-rows: 1
+
+   * - Macro
+     - x (um)
+     - y (um)
+     - Pin channel on its west side (x, um)
+   * - ``u_smp_mem``
+     - 31.92 to 48.64
+     - 123.07 to 207.07
+     - 21.12 to 31.92, open to the logic area
+   * - ``u_prm_mem``
+     - 59.44 to 76.16
+     - 123.07 to 207.07
+     - 48.64 to 59.44, enclosed by the SMP and PRM memories
+   * - ``u_rot_mem``
+     - 86.96 to 103.68
+     - 123.07 to 207.07
+     - 76.16 to 86.96, enclosed by the PRM and ROT memories
+
+Each macro keeps a row halo of 1.08 um. The logic fills the outline south of
+the SRAM row, about 123 um of its height, and the strip west of the SMP
+memory, which its open channel joins. The ``bc_*`` pins sit on the lower half
 of the spine edge, next to the input register, and the ``ret_*`` pins sit
-level with the SMP memory's read pins.
+level with the lowest of the SMP memory's read pins, which occupy the lower
+37 um of the macro. The bus plan gives every pin height. The west copies are
+the same layout mirrored in x, so both copies of a pair have their pins at
+the same heights.
+
+The first plan drew the partition at about 86.4 x 172.8 um from the
+estimate of 24,000 cells. Synthesis gave about 50,000, and the outline above
+is what the outline script made of that netlist.
 
 Partitions route on M1 to M6. The spine routes its signals up to M7, which may
 cross the partitions, and M8 and M9 carry power.
 
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry clusters of spare cells in their base layers, so that a late
+fix can be made in metal only. A cluster is 19 cells, placed as one group
+after global placement and before scan stitching and the clock tree, so that
+legalization, the tree, repair and stitching all see it. The integration
+notes list its cells and say how an ECO takes them. Every row that holds
+design cells must lie, at every point, within 25 um of a cluster in the
+partition and within 40 um at the top. Rows with no design cell are not
+counted.
+
+The partition has 40 clusters, 760 cells:
+
+* 34 on a grid of 5 columns and 10 rows over the core (``SPARE_PITCH`` of
+  20.7 um, which makes each grid cell 20.74 x 20.68 um), with a cluster at
+  the centre of every grid cell. No point of a grid cell is more than half
+  its diagonal, 14.6 um, from its cluster. The 16 grid points that fall on an
+  SRAM with its halo, or in an enclosed pin channel, get no cluster. All of
+  them lie in the four northern rows.
+* Two in each of the two enclosed pin channels, at a quarter and three
+  quarters of the 84 um SRAM height (x 54.04 and 81.56 um, y 144.07 and
+  186.07 um). One cluster at mid-height would leave the channel's ends 42 um
+  away. With two, no point of the channel is more than about 21 um away.
+* One just inside the spine edge at the middle of the ``bc_*`` pins, and one
+  at the middle of the ``ret_*`` pins, for fixes on the port paths.
+
+The open channel west of the SMP memory and the strip beside it are covered
+by the grid's first column, at x 10.37 um. The farthest rows there end at the
+SMP memory's halo, about 23 um from the nearest cluster.
+
+At the top, a cluster stands at each of the 15 stations (the ingress
+register, the trunk station, the four pair taps, the eight return stations
+and the egress bank), inside the station's placement group, since the
+station fences stay exclusive through detailed placement. The bands and channels whose rows cross the whole core
+get a line of clusters at mid-height, one at the middle of each equal share
+of the core's width. The south band, the three channels between pairs and
+the north band take five shares of 50.3 um, and the merge strip takes six of
+41.9 um, since its fence is 58.6 um tall. The middle share of five falls on
+the spine and is left to the spine's clusters. A point of those rows is then
+at most about 28 um from a cluster in the bands and channels and 35 um in the
+merge strip (half a share along the row, and half the band's height across).
+Along the spine, clusters on its centre line fill in between the stations so
+that no two clusters within 20 um of the centre line are more than 40 um
+apart in height, and a point at the spine's edge is at most about 28 um from
+one. That makes 60 clusters, 1,140 cells: 15 at the stations, 26 in the bands
+and channels and 19 along the spine.
+
+The spare flops are the design's own scan flop, so each partition's four
+chains take its 80 spare flops, and the top's 120 join only the top's own
+chains 32 to 35. The spares add no SLVT cell.
+
 Clocking
 --------
 
-There is one clock, ``clk``. It enters on M6 at the middle of the west edge,
-runs east to a root in the spine, and from there north and south on M7 as a
-balanced trunk to a tap at each pair, which feeds the two partitions'
-``clk`` pins and the spine registers nearby. Each partition's own insertion
-delay comes from its timing view, and the spine's tree is balanced to it.
-Registers on port paths sit within 30 ps of the mean arrival.
+There is one clock, ``clk``. It enters on M6 at the west edge, in the channel
+between pairs 1 and 2 (y 449.28 to 457.92 um, 28 um south of the die's
+middle), and runs east along that channel to a root in the spine. From there
+a trunk on M7 is folded north and south into a binary tree, so that its four
+taps, one at each pair, are the same wire and buffers from the root. Each tap
+feeds the two partitions' ``clk`` pins and the spine registers nearby. The
+partition's flow writes the mean arrival of its registers at SS, TT and FF
+beside its views, and the top joins each partition at the time that puts that
+mean on the spine registers' mean. The mean arrival at the registers of both
+levels must be at most 550 ps after ``clk`` at SS, and registers on port paths
+sit within 30 ps of the mean arrival.
 
 The functional mode runs ``clk`` at 1.0 ns with ``scan_en`` at 0. The shift
 mode runs it at 10 ns with ``scan_en`` at 1.
