@@ -296,4 +296,5 @@ slice-report:
 -include flow/top/top.mk
 include flow/handoff.mk
 include flow/pictures.mk
+include flow/timing_classes.mk
 include flow/buses.mk
