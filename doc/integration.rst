@@ -632,6 +632,209 @@ The ECO's own sign-off configuration names the release 1.2 database in its
 ``[frozen]`` table and keeps ``base_layers``, which fails on any cell added,
 removed, moved or resized.
 
+Margins by path class
+---------------------
+
+Sign-off gives each level one worst slack per mode and corner, and that path
+need not be one that the mode uses. The tables below split the margins by
+class of path, so the chip team can see what each mode really leaves. The
+functional classes are true in the functional mode and the scan links in
+shift. We also give the scan links as the functional mode times them,
+because the worst path of the partition in that mode is one of them.
+
+The classes are found by endpoint and start point. A register is any flop
+or clock gate of the level (a clock gate's enable counts as a register
+input). The scan links are the paths into the scan input (SI) of every scan
+flop, into the spine's scan stations, which shift through D in both modes,
+and into a partition's ``scan_in`` pins, and the paths from ``scan_in`` and
+to ``scan_out``. Every other path is a functional one. At the partition the
+macros are the three SRAMs, and at the top they are the eight partitions,
+timed by their Liberty views. No path runs from an input straight to an
+output at either level.
+
+``make timing-classes`` writes the tables to
+``build/timing_classes/uac_slice.txt`` and ``uac.txt`` from the sign-off
+folders, with the full path of every figure beside them. It times setup at
+SS and hold at FF in both modes as sign-off does, on the same database,
+parasitics, libraries and SDC, and fails unless its worst slack of each
+mode and corner equals sign-off's and falls in one of the classes. The figures below are those of
+release 1.1 (run ``clean-03``). Register names are given without the
+synthesis suffix.
+
+.. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-03``
+   :header-rows: 1
+
+   * - Class
+     - Mode
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - Register to register
+     - func
+     - +38.97
+     - ``u_backend/u_return/read_pointer[0]`` to the enable of ``clock_gate_170``
+     - +7.35
+     - ``u_rot_mem/read_data[31]`` to ``u_frontend/u_rotator/g_half[0].g_word[1].stored[31]``
+   * - Input to register
+     - func
+     - +34.30
+     - ``bc_data[95]`` to ``u_frontend/u_ingress/in_data[95]``
+     - +3.71
+     - ``bc_data[119]`` to ``u_frontend/u_ingress/in_data[119]``
+   * - Register to output
+     - func
+     - +53.29
+     - ``u_backend/u_return/ret_data[41]`` to ``ret_data[41]``
+     - +43.27
+     - ``u_backend/u_return/ret_last`` to ``ret_last``
+   * - Into the SRAMs
+     - func
+     - +280.83
+     - ``u_backend/u_section/sample_address[1]`` to ``u_smp_mem/u_macro/addr_in[1]``
+     - +27.05
+     - ``u_frontend/u_config/write_data[37]`` to ``u_prm_mem/u_macro/wd_in[37]``
+   * - Out of the SRAMs
+     - func
+     - +601.68
+     - ``u_smp_mem/u_macro/rd_out[56]`` to ``u_smp_mem/read_data[56]``
+     - +194.33
+     - ``u_prm_mem/u_macro/rd_out[1]`` to ``u_prm_mem/read_data[1]``
+   * - Scan link, flop to flop
+     - shift
+     - +9,643.28
+     - ``u_frontend/u_ring_writer/smp_write_data[114]`` to ``smp_write_data[115]``
+     - +7.26
+     - ``u_frontend/u_rotator/g_lane[0].u_lane/result_im[15]`` to ``g_lane[1].u_lane/result_im[13]``
+   * - Scan link from ``scan_in``
+     - shift
+     - +5,254.07
+     - ``scan_in[2]`` to ``u_backend/u_packer/chunk[65]``
+     - +5.61
+     - ``scan_in[0]`` to ``u_backend/u_estimates/g_buffer[1].g_prb[2].power_held[9]``
+   * - Scan link to ``scan_out``
+     - shift
+     - +5,264.52
+     - ``u_frontend/u_ingress/in_data[99]`` to ``scan_out[1]``
+     - +47.87
+     - ``u_backend/u_return/ret_data[8]`` to ``scan_out[3]``
+   * - Scan link, flop to flop
+     - func, not used
+     - +643.28
+     - as in shift
+     - +7.26
+     - as in shift
+   * - Scan link from ``scan_in``
+     - func, not used
+     - +4.07
+     - as in shift
+     - +5.61
+     - as in shift
+   * - Scan link to ``scan_out``
+     - func, not used
+     - +14.52
+     - as in shift
+     - +47.87
+     - as in shift
+
+Sign-off's worst setup of the partition, +4.07 ps in the functional mode, is
+therefore the scan link from ``scan_in[2]``, and the worst path that the
+functional mode uses has +34.30 ps. Its worst hold, +3.71 ps on
+``bc_data[119]``, is a functional path and the same in both modes.
+
+.. list-table:: ``uac``, setup at SS and hold at FF (ps), run ``clean-03``
+   :header-rows: 1
+
+   * - Class
+     - Mode
+     - Setup
+     - Worst setup path
+     - Hold
+     - Worst hold path
+   * - Register to register
+     - func
+     - +83.18
+     - ``u_return1/merge_valid`` to the enable of ``u_merge/g_lane[0].g_entry[1].u_gate``
+     - +12.85
+     - ``u_merge/lane_data[7]`` to ``u_egress/g_skid[1].data[7]``
+   * - Input to register
+     - func
+     - +35.43
+     - ``out_ready`` to ``u_egress/skid_write``
+     - +9.76
+     - ``in_data[115]`` to ``u_ingress/beat_data[115]``
+   * - Register to output
+     - func
+     - +70.98
+     - ``u_egress/out_data[15]`` to ``out_data[15]``
+     - +52.86
+     - ``u_egress/out_data[114]`` to ``out_data[114]``
+   * - Into the partitions
+     - func
+     - +360.36
+     - ``u_reset/slice_rst_n`` to ``u_slice0/rst_n``
+     - +34.21
+     - ``u_tap0/bc_valid_even`` to ``u_slice0/bc_valid``
+   * - Out of the partitions
+     - func
+     - +311.94
+     - ``u_slice0/ret_data[56]`` to ``u_return0/merge_data[56]``
+     - +46.95
+     - ``u_slice6/ret_last`` to ``u_return6/merge_last``
+   * - Scan link, flop to flop
+     - shift
+     - +9,075.89
+     - ``u_scan_south/slice_scan_in[30]`` to ``u_tap3/u_scan/slice_scan_in[6]``
+     - +7.15
+     - ``u_tap0/u_scan/pin_scan_out[2]`` to ``u_scan_south/pin_scan_out[2]``
+   * - Scan link from ``scan_in``
+     - shift
+     - +5,635.33
+     - ``scan_in[32]`` to ``u_ingress/beat_data[0]``
+     - +8.01
+     - ``scan_in[13]`` to ``u_scan_south/slice_scan_in[13]``
+   * - Scan link to ``scan_out``
+     - shift
+     - +5,770.92
+     - ``u_ingress/beat_data[55]`` to ``scan_out[33]``
+     - +62.25
+     - ``u_scan_south/pin_scan_out[29]`` to ``scan_out[29]``
+   * - Scan link, flop to flop
+     - func, not used
+     - +75.89
+     - as in shift
+     - +7.15
+     - as in shift
+   * - Scan link from ``scan_in``
+     - func, not used
+     - +135.33
+     - as in shift
+     - +8.01
+     - as in shift
+   * - Scan link to ``scan_out``
+     - func, not used
+     - +270.92
+     - as in shift
+     - +62.25
+     - as in shift
+
+At the top the worst setup, +35.43 ps on ``out_ready``, is functional, and
+the worst hold, +7.15 ps, is a scan station's link at the south pins, the
+same in both modes. The paths that cross between the levels are covered by
+flat timing, whose figures are in the run records.
+
+The timer does not block the scan input of a scan flop while ``scan_en``
+is at 0. The kit's ``SDFHx1`` gives SI one setup and one hold check with
+``when : "(D * SE)"``, one with ``when : "(!D * SE)"`` and one with no
+condition. OpenSTA's case analysis turns off a conditioned check whose
+condition is 0, and the unconditioned one only where another condition on
+the same pins is 1, so with SE at 0 the unconditioned check stays (and D
+keeps its own in shift the same way). The functional figures of the scan
+links are therefore pessimism, since no value is taken through SI while
+``scan_en`` is 0, and we leave them timed rather than add an exception
+without a proof. Note also that neither mode times ``scan_en`` itself,
+because both hold it by case analysis.
+
 Known limits
 ------------
 
