@@ -487,7 +487,9 @@ are in the hand-off netlists and layouts like any other cell.
    * - ``flop_0``, ``flop_1``
      - ``SDFHx1_ASAP7_75t_R``
      - 2
-     - Register, the design's own scan flop
+     - Register, the design's own scan flop; repair may give it a larger
+       drive (``SDFHx2`` or ``SDFHx3``, still RVT) where it drives a long scan
+       link
    * - Total
      -
      - 19

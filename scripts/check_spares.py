@@ -37,6 +37,11 @@ CLUSTER = {
 }
 FLOPS = ("flop_0", "flop_1")
 
+# The flops are left free for the tree builder, so repair may size them (a
+# channel cluster's flop that drives a long scan link became SDFHx3). Any
+# drive of the RVT scan flop keeps the cluster's function and its flavour.
+FLOP_MASTER = re.compile(r"^SDFHx[0-9]+_ASAP7_75t_R$")
+
 # The row and column in a name are the centre that the flow asked for, which
 # legalization moves by a few um at most. A cell farther than SPREAD_UM from
 # its cluster's centre is no longer where an ECO would look for it.
@@ -214,7 +219,10 @@ def cluster_faults(block, prefix, cells):
     for cell, inst in sorted(cells.items()):
         master = inst.getMaster().getName()
         expected = CLUSTER.get(cell)
-        if expected and master != expected:
+        if cell in FLOPS:
+            if not FLOP_MASTER.match(master):
+                faults.append(f"{inst.getName()} is {master}, not an RVT SDFH")
+        elif expected and master != expected:
             faults.append(f"{inst.getName()} is {master}, not {expected}")
         if inst.getPlacementStatus() == "NONE":
             faults.append(f"{inst.getName()} unplaced")
