@@ -6,7 +6,8 @@
 # dont_touch, so repair neither removes nor resizes it. The flops take data from
 # the tie cell, scan enable from scan_en and clock from clk, so the tree builder
 # puts them on ungated leaves and scan stitching puts them on the chains. A
-# dont_touch flop would stop the tree builder, so the flops are left free.
+# dont_touch flop would stop the tree builder, so the flops are left free, and
+# repair may size one that drives a long scan link.
 #
 # Names are spare_<row>_<column>_<cell>, where row and column are the cluster's
 # centre in whole micrometres from the die's origin (y, then x).
