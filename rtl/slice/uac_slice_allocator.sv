@@ -73,17 +73,37 @@ module uac_slice_allocator
   end
 
   // sum of the widths, over two cycles
+  // Each partial sum is a carry-save tree of 3:2 compressors (8, 6, 4 and 3 rows) and one
+  // adder. Written as a plain sum, synthesis turns it into a shape that the equivalence
+  // proof against the RTL does not finish.
+  localparam int SUM_ROWS[4] = '{8, 6, 4, 3};
+
+  function automatic logic [1:0][6:0] carry_save(input logic [7:0][3:0] widths);
+    logic [7:0][6:0] rows;
+    logic [7:0][6:0] next;
+    for (int i = 0; i < 8; i++)
+      rows[i] = 7'(widths[i]);
+    for (int level = 0; level < 4; level++) begin
+      next = '0;
+      for (int g = 0; g < SUM_ROWS[level] / 3; g++) begin
+        next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        next[2*g+1] = (rows[3*g] & rows[3*g+1] | rows[3*g] & rows[3*g+2] | rows[3*g+1] & rows[3*g+2]) << 1;
+      end
+      for (int r = 3 * (SUM_ROWS[level] / 3); r < SUM_ROWS[level]; r++)
+        next[r - SUM_ROWS[level] / 3] = rows[r];
+      rows = next;
+    end
+    return rows[1:0];
+  endfunction
+
   logic [3:0][6:0] partial;
   logic [8:0]      total;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      logic [6:0] sum;
-      sum = '0;
-      for (int i = 0; i < 8; i++) begin
-        sum = sum + 7'(count[8*k+i]);
-      end
-      partial[k] <= sum;
+      logic [1:0][6:0] rows;
+      rows = carry_save(count[8*k +: 8]);
+      partial[k] <= rows[0] + rows[1];
     end
   end
 

@@ -114,12 +114,27 @@ module uac_slice_estimator (
   end
 
   // stage 2: squares and peak
-  function automatic logic [29:0] square(input logic [14:0] value);
-    logic [14:0][29:0] row;
+  // A square is the sum of fifteen rows, here a carry-save tree of 3:2 compressors (15, 10,
+  // 7, 5, 4 and 3 rows) and one adder. Written as a plain sum, synthesis turns it into a
+  // shape that the equivalence proof against the RTL does not finish.
+  localparam int SQUARE_ROWS[6] = '{15, 10, 7, 5, 4, 3};
+
+  function automatic logic [1:0][29:0] square_rows(input logic [14:0] value);
+    logic [14:0][29:0] rows;
+    logic [14:0][29:0] next;
     for (int i = 0; i < 15; i++)
-      row[i] = {30{value[i]}} & ((30'(value >> (i + 1)) << (2 * i + 2)) | (30'd1 << (2 * i)));
-    return row[0] + row[1] + row[2] + row[3] + row[4] + row[5] + row[6] + row[7]
-         + row[8] + row[9] + row[10] + row[11] + row[12] + row[13] + row[14];
+      rows[i] = {30{value[i]}} & ((30'(value >> (i + 1)) << (2 * i + 2)) | (30'd1 << (2 * i)));
+    for (int level = 0; level < 6; level++) begin
+      next = '0;
+      for (int g = 0; g < SQUARE_ROWS[level] / 3; g++) begin
+        next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
+        next[2*g+1] = (rows[3*g] & rows[3*g+1] | rows[3*g] & rows[3*g+2] | rows[3*g+1] & rows[3*g+2]) << 1;
+      end
+      for (int r = 3 * (SQUARE_ROWS[level] / 3); r < SQUARE_ROWS[level]; r++)
+        next[r - SQUARE_ROWS[level] / 3] = rows[r];
+      rows = next;
+    end
+    return rows[1:0];
   endfunction
 
   logic             valid_2;
@@ -136,7 +151,12 @@ module uac_slice_estimator (
   logic [3:0][14:0] peak;
   logic [1:0]       component_2;
 
+  logic [1:0][29:0] rows_i;
+  logic [1:0][29:0] rows_q;
+
   assign magnitude = magnitude_i > magnitude_q ? magnitude_i : magnitude_q;
+  assign rows_i = square_rows(magnitude_i);
+  assign rows_q = square_rows(magnitude_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,8 +176,8 @@ module uac_slice_estimator (
     finish_2 <= last_subcarrier_1 && (zero_1 || component_2 == 2'd3);
     last_2 <= last_1;
     prb_2 <= prb_1;
-    square_i <= square(magnitude_i);
-    square_q <= square(magnitude_q);
+    square_i <= rows_i[0] + rows_i[1];
+    square_q <= rows_q[0] + rows_q[1];
     correction_i <= sign_i ? {magnitude_i, 1'b1} : 16'd0;
     correction_q <= sign_q ? {magnitude_q, 1'b1} : 16'd0;
   end

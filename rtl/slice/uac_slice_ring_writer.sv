@@ -55,9 +55,10 @@ module uac_slice_ring_writer (
 );
 
   // groups in flight, oldest at done_pointer
+  // A group's word count is a multiple of four (12 a PRB), so only bits 6:2 are queued.
   logic [1:0][7:0] queue_base;
   logic [1:0][2:0] queue_p0;
-  logic [1:0][6:0] queue_words;
+  logic [1:0][6:2] queue_words;
   logic [1:0]      queue_count;
   logic            done_pointer;
   logic            word_pointer;
@@ -74,7 +75,7 @@ module uac_slice_ring_writer (
     if (accept) begin
       queue_base[allocate_slot] <= accept_base;
       queue_p0[allocate_slot] <= accept_p0;
-      queue_words[allocate_slot] <= accept_words;
+      queue_words[allocate_slot] <= accept_words[6:2];
     end
   end
 
@@ -114,7 +115,7 @@ module uac_slice_ring_writer (
   logic       word_is_last;
   logic [7:0] word_address;
 
-  assign word_is_last = word_count == queue_words[word_pointer] - 7'd1;
+  assign word_is_last = word_count == {queue_words[word_pointer], 2'b00} - 7'd1;
   assign word_address = queue_base[word_pointer] + 8'(word_count) + 8'd3;
 
   // Header and parameter words own their cycles, so a rotated word waits at most two
