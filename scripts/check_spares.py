@@ -43,10 +43,12 @@ FLOPS = ("flop_0", "flop_1")
 FLOP_MASTER = re.compile(r"^SDFHx[0-9]+_ASAP7_75t_R$")
 
 # The row and column in a name are the centre that the flow asked for, which
-# legalization moves by a few um at most. A cell farther than SPREAD_UM from
-# its cluster's centre is no longer where an ECO would look for it.
-NAME_TOLERANCE_UM = 5.0
-SPREAD_UM = 10.0
+# legalization moves by a few um at most. A cell farther from its cluster's
+# centre than half the level's distance limit is no longer where an ECO would
+# look for it. Repair and the tree's buffers push a station's cluster apart
+# inside its narrow fence (up to 15 um in the top's trunk and tap fences). A
+# name may be off its measured centre by a fifth of the limit.
+NAME_SHARE = 0.2
 
 SPARE_NAME = re.compile(r"^spare_(\d+)_(\d+)_(\w+)$")
 PHYSICAL_TYPES = ("CORE_WELLTAP", "CORE_SPACER", "CORE_ANTENNACELL")
@@ -248,7 +250,7 @@ def cluster_faults(block, prefix, cells):
     return faults
 
 
-def check_clusters(report, block, clusters, stray, centres, name_tolerance):
+def check_clusters(report, block, clusters, stray, centres, name_tolerance, spread_limit):
     if not clusters and not stray:
         report.item("clusters", False, "no clusters (no instance named spare_*)")
         return
@@ -270,12 +272,12 @@ def check_clusters(report, block, clusters, stray, centres, name_tolerance):
             spread = math.hypot(cell_x / dbu - x, cell_y / dbu - y)
             if spread > worst_spread[0]:
                 worst_spread = (spread, inst.getName())
-            if spread > SPREAD_UM:
+            if spread > spread_limit:
                 faults.append(f"{inst.getName()} is {spread:.2f} um from its centre")
     cells = sum(len(group) for group in clusters.values())
     detail = (f"{len(clusters)} clusters, {cells} cells; names within {worst_offset[0]:.2f} um of the centres "
               f"(limit {name_tolerance:g}), farthest cell {worst_spread[0]:.2f} um from its centre "
-              f"({worst_spread[1]}, limit {SPREAD_UM:g})")
+              f"({worst_spread[1]}, limit {spread_limit:g})")
     if faults:
         detail = f"{plural(len(faults), 'fault')}, first: {'; '.join(faults[:4])}; {detail}"
     report.item("clusters", not faults, detail)
@@ -539,7 +541,7 @@ def check_chains(report, block, clusters):
     report.item("chains", not faults, detail)
 
 
-def run(block, radius=None, name_tolerance=NAME_TOLERANCE_UM, report=None):
+def run(block, radius=None, name_tolerance=None, report=None):
     """All items on one block; returns the report."""
     report = report or Report()
     name = block.getName()
@@ -551,7 +553,8 @@ def run(block, radius=None, name_tolerance=NAME_TOLERANCE_UM, report=None):
     clusters, stray = find_clusters(block)
     centres = cluster_centres(block, clusters)
     checks = [
-        ("clusters", lambda: check_clusters(report, block, clusters, stray, centres, name_tolerance)),
+        ("clusters", lambda: check_clusters(report, block, clusters, stray, centres,
+                                            name_tolerance or NAME_SHARE * radius, radius / 2)),
         ("distance", lambda: check_distance(report, block, clusters, centres, radius)),
         ("clock", lambda: check_clock(report, block, clusters)),
         ("chains", lambda: check_chains(report, block, clusters)),
@@ -568,7 +571,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", help="placed or routed .odb of uac_slice or uac")
     parser.add_argument("--radius", type=float, help="distance limit in um (default 25 for uac_slice, 40 for uac)")
-    parser.add_argument("--name-tolerance", type=float, default=NAME_TOLERANCE_UM,
+    parser.add_argument("--name-tolerance", type=float, default=None,
                         help="largest distance in um between a cluster's centre and the row and column of its name")
     args = parser.parse_args()
     report = Report()
