@@ -45,3 +45,5 @@ flat-06,2026-12-24,d411039,uac flat,final,37.5,0.0,7.2,,,,
 top-23,2026-12-24,d411039,uac,final,35.4,0.0,7.2,0,0,20412,
 clean-02,2026-12-24,1523b78,both,final,15.2,0.0,1.2,0,0,,
 clean-03,2026-12-24,f03588f,both,final,4.1,0.0,3.7,0,0,,
+slice-19,2026-12-25,2084456,uac_slice,grt,-0.8,,6.4,0,,55150,7934
+top-24,2026-12-25,2afef17,uac,grt,-41.7,,-4.4,0,,23664,3416
