@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before any design work, by
 readers who had no part in it and worked concrete cases through it. A second
-reading of the plan found five more cases, and the project found three of its
+reading of the plan found five more cases, and the project found five of its
 own while writing the specification. Each row gives the failing case, the fix
 that the specification now carries, and the bench run (``+case=NAME``) or
 flow run that covers it. Bench runs are listed in ``designs/uac.json``.
