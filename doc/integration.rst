@@ -538,9 +538,8 @@ routed partition of release 1.1, 1.1% of its 7,846.1 um2 of cell area and
 0.4% of its core. The outline, the pins and every limit stay as they are.
 At the top they come to about 5.6% of the 20,412 cells of the routed spine
 of release 1.1 and 4.2% of its 3,003.6 um2 of cell area. Each of the
-partition's four chains grows by about 20 flops and each of the spine's by
-about 30. The chain lengths of release 1.2 are [slice-19] in the partition
-and [top-24] in the spine.
+partition's four chains grows by 20 flops, to 2,200 (run ``slice-19``),
+and each of the spine's by about 30, to 921 or 922 (trial ``top-24``).
 
 Where they are
 ~~~~~~~~~~~~~~
