@@ -3,6 +3,7 @@
 
 import argparse
 import filecmp
+import math
 import os
 import random
 import sys
@@ -430,10 +431,68 @@ def widths_full_scale(stream, rng, base):
 
 WIDTH_SEQUENCES = (widths_cap, widths_zero, widths_rotation, widths_small_budget, widths_ties, widths_clamp)
 
+EDGE_GROUPS = 4
+EDGE_PRIORITY = 45
+EDGE_EXPONENTS = range(30, 34)
+EDGE_FLOOR = 1
+EDGE_BUDGET = 32 * EDGE_FLOOR + 16
+
+
+def fill_squares(rng, remainder, count):
+    """count values in -32768 .. 32767 whose squares add up to remainder, or None."""
+    values = []
+    while remainder and len(values) < count:
+        magnitude = min(math.isqrt(remainder), 32768)
+        remainder -= magnitude * magnitude
+        values.append(-magnitude if magnitude == 32768 or rng.random() < 0.5 else magnitude)
+    if remainder:
+        return None
+    values += [0] * (count - len(values))
+    rng.shuffle(values)
+    return values
+
+
+def edge_samples(rng, minus):
+    """Twelve (I, Q) pairs with Q drawn over the full range and a power of 2^n - minus."""
+    while True:
+        q = [rng.randint(-32768, 32767) for _ in range(12)]
+        spent = sum(v * v for v in q)
+        exponent = max(spent.bit_length(), EDGE_EXPONENTS[0])
+        if not minus and spent == 1 << (exponent - 1):
+            exponent -= 1
+        if exponent not in EDGE_EXPONENTS:
+            continue
+        i = fill_squares(rng, (1 << exponent) - minus - spent, 12)
+        if i is not None:
+            return list(zip(i, q))
+
+
+def widths_power_edge(stream, rng, base):
+    # Every component of every PRB has a power of exactly 2^n in PRBs 0 to 3 of a group and
+    # 2^n - 1 in PRBs 4 to 7, so a square that comes out low in the first half, or high in
+    # the second, moves the bit length. The offsets tie all 32 components of a group, and
+    # the budget gives each its floor of 1 and one more bit to the first 16, so any bit
+    # length that moves changes the widths. The Q samples take random values over the full
+    # range and the I samples make up the rest of the power.
+    carrier = Carrier(rng, range(EDGE_GROUPS))
+    samples = {}
+    for g in range(EDGE_GROUPS):
+        offsets = []
+        for j in range(32):
+            prb = 8 * g + j // 4
+            samples[prb, j % 4] = edge_samples(rng, 1 if j >= 16 else 0)
+            power = sum(i * i + q * q for i, q in samples[prb, j % 4])
+            offsets.append(EDGE_PRIORITY - power.bit_length())
+        carrier.matrix[g] = identity()
+        carrier.parameters[g] = (offsets, [EDGE_FLOOR] * 32)
+    full_config(stream, carrier, EDGE_BUDGET, base)
+    for g in range(EDGE_GROUPS):
+        stream.send(carrier.symbol(90 + g, 8 * g, 8, lambda p, s: [samples[p, r][s] for r in range(4)]), MAX_RATE)
+
 
 def case_widths():
     # every tag runs every sequence, starting one further along the list than the tag before,
-    # then the full-scale sequence
+    # then the full-scale and the power-edge sequences
     rng = random.Random(1005)
     timeline = Timeline()
     streams = []
@@ -456,6 +515,14 @@ def case_widths():
         widths_full_scale(stream, rng, 0x0800 + 0x10 * count)
         streams.append(stream)
     timeline.run(streams, phases={tag: 2 * tag for tag in range(8)})
+
+    # PRB powers at the edge of a binade, on all tags together
+    streams = []
+    for tag in range(8):
+        stream = Stream(tag)
+        widths_power_edge(stream, rng, 0x0800 + 0x10 * (count + 1))
+        streams.append(stream)
+    timeline.run(streams)
     request_status(timeline, range(8))
     return timeline
 
