@@ -120,7 +120,7 @@ SLICE_ROUTE_RESULTS := $(addprefix $(SLICE_RESULTS)/,5_2_route.odb 5_3_fillcell.
 SLICE_ECO_VARIANT := $(SLICE_VARIANT)_eco
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/uac_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.sha256 flow/slice/closing.mk flow/slice/eco.mk flow/common/eco_hold.tcl \
-  flow/common/eco_extract.tcl flow/slice/eco_slew.tcl
+  flow/common/eco_extract.tcl flow/slice/eco_slew.tcl flow/slice/eco_setup.tcl
 SLICE_ECO_OUTPUTS := $(addprefix $(SLICE_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 SLICE_FINAL_INPUTS := $(SLICE_ECO_RESULTS)/5_route.sha256 flow/slice/closing.mk
@@ -182,7 +182,8 @@ slice-route: slice-global-route
 # The ECO first gives far loads over the slew limit a buffer of their own and
 # routes the nets that it touches (flow/slice/eco_slew.tcl), then swaps
 # threshold-voltage flavors, which needs no new routing
-# (flow/common/eco_hold.tcl): slower drivers for hold, faster ones for slew.
+# (flow/common/eco_hold.tcl): slower drivers for hold, faster ones for slew,
+# and faster cells on paths short of setup (flow/slice/eco_setup.tcl).
 # With SLICE_HOLD_ECO=0 the stage copies the routed database.
 SLICE_HOLD_ECO ?= 1
 
@@ -205,6 +206,8 @@ ifeq ($(SLICE_HOLD_ECO),1)
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco
+	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_setup.tcl RUN_LOG_NAME_STEM=5_eco_setup
 else
 	cp $(SLICE_RESULTS)/5_route.odb $(SLICE_ECO_RESULTS)/5_route.odb
 	cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_ECO_RESULTS)/5_route.sdc

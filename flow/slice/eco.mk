@@ -11,3 +11,7 @@ export ECO_SLEW_MARGIN = 5
 
 # Far loads over the slew limit that no swap mends take a buffer of their own
 export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Setup swaps one flavour faster on paths under this margin at SS, where hold keeps its margin and
+# 10 ps; sign-off read 1 ps less than this session's extraction in clean-03.
+export ECO_SETUP_SWAP_MARGIN = 12
