@@ -17,7 +17,7 @@ from packets import budget, commit, header, spine_cfg, status_req
 from schedule import (BACK_TO_BACK, FLAG_END, FLAG_RESET, LINE_RATE, MAX_RATE, RESET_BEAT_FOLLOWS,
                       RESET_INSIDE_SECTION, Stream, Timeline)
 from traffic import IDENTITY_ROWS, Carrier, identity, quantize_matrix, quarter_turns, unrotate
-from uac_model import UacModel, decode_header
+from uac_model import RESET_SETTLE_CYCLES, UacModel, decode_header
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES_DIR = os.path.join(HERE, os.pardir, "tests", "cases")
@@ -871,6 +871,50 @@ def case_lost():
     return timeline
 
 
+# zero tail
+
+ZERO_TAIL_BUDGETS = (8, 16, 24)
+ZERO_TAIL_CONTROL = 17
+ZERO_TAIL_TAGS = (0, 1, 2)
+
+
+def zero_tail_group(stream, rng, budget_value, symbol, base):
+    # PRBs 0 to 3 carry four strong components and PRBs 4 to 7 are silent. With floors and
+    # offsets of 0 the silent PRBs keep width 0 for any budget up to 240, so a budget that is
+    # a multiple of 8 ends the payload on a word boundary ahead of 48 samples of width 0.
+    carrier = Carrier(rng, [0], floor_top=0, offset_top=0)
+    carrier.matrix[0] = identity()
+    full_config(stream, carrier, budget_value, base)
+    silent = [(0, 0)] * 4
+    stream.send(carrier.symbol(symbol, 0, 8, lambda p, s: strong_column(rng, range(4)) if p < 4 else silent),
+                MAX_RATE)
+
+
+def case_zero_tail():
+    # A slice that never ends a section holds its egress lane until reset, and two such slices
+    # would hold both lanes. Each budget of ZERO_TAIL_BUDGETS therefore gets a tag and an epoch
+    # of its own, beside a control group of budget 17 on the tag of the epoch before. The reset
+    # comes long enough after the status sections that every section must be seen.
+    rng = random.Random(1011)
+    timeline = Timeline()
+    for epoch, budget_value in enumerate(ZERO_TAIL_BUDGETS):
+        tag = ZERO_TAIL_TAGS[epoch]
+        control = ZERO_TAIL_TAGS[epoch - 1]
+        base = 0x0C00 + 0x20 * epoch
+        streams = []
+        for stream_tag, value, symbol in ((tag, budget_value, 10 + epoch), (control, ZERO_TAIL_CONTROL, 20 + epoch)):
+            stream = Stream(stream_tag)
+            zero_tail_group(stream, rng, value, symbol, base)
+            streams.append(stream)
+        timeline.run(streams)
+        if epoch == len(ZERO_TAIL_BUDGETS) - 1:
+            request_status(timeline, sorted((tag, control)))
+        else:
+            request_status(timeline, sorted((tag, control)), tail=None)
+            timeline.cut(timeline.now + RESET_SETTLE_CYCLES + STATUS_GAP)
+    return timeline
+
+
 CASES = {
     "workload": case_workload,
     "burst": case_burst,
@@ -882,6 +926,7 @@ CASES = {
     "reset": case_reset,
     "stall": case_stall,
     "lost": case_lost,
+    "zero_tail": case_zero_tail,
 }
 
 

@@ -77,6 +77,7 @@ check clock-report make --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_
 check spine-latency bash tests/latency/run.sh
 check four-state bash tests/four_state/run.sh
 check section-waits bash tests/section_waits/run.sh
+check zero-tail bash tests/zero_tail/run.sh
 
 printf '%s\n' "${results[@]}"
 exit $failed
