@@ -40,6 +40,9 @@ set ::clock_tree(leaves) {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t
 set ::clock_tree(leaf_slew) 55.0
 set ::clock_tree(branch_tolerance) 8.0
 set ::clock_tree(partition_bias) 10.0
+# a counted level's stage at SS, a BUFx24 with its short wire
+set ::clock_tree(stage_low) 15.0
+set ::clock_tree(stage_high) 30.0
 set ::clock_tree(leaf_span) 20.0
 set ::clock_tree(branch_size) 10
 set ::clock_tree(branch_span) 50.0
@@ -623,11 +626,16 @@ proc size_clock_gates {} {
 # trial (run top-16). They therefore join the given bias earlier at SS, which
 # splits that offset between the corners.
 proc count_branch_levels {} {
-  set step 20.0
   dict for {branch fields} $::ct_branches {
     set ::ct_target_bias($branch) [expr {[dict get $fields kind] eq "partition" ? $::clock_tree(partition_bias) : 0.0}]
+    set ::ct_step($branch) 20.0
   }
-  foreach round {1 2 3 4} {
+  # Each branch measures its own stage from its chain, held between the
+  # bounds below. With one stage shared by all, a branch whose chain had
+  # barely moved set it for the rest: the 120 spare flops' branches then took
+  # up to 16 levels and ended 269 ps after the target (clean-04). Unbounded
+  # stages of 5 ps still left branches swinging 71 ps after six rounds.
+  foreach round {1 2 3 4 5 6 7 8} {
     estimate_parasitics -placement
     set arrivals [dict create]
     dict for {branch fields} $::ct_branches {
@@ -644,21 +652,22 @@ proc count_branch_levels {} {
         [lindex [lsort -stride 2 -index 1 -real -decreasing $arrivals] 0]]
     }
     set moved 0
+    set steps {}
     dict for {branch arrival} $arrivals {
       set count [llength [dict get $::ct_branches $branch chain]]
       if {$round > 1 && $count > 0} {
         set measured [expr {($arrival - [dict get $::ct_base $branch]) / $count}]
-        if {$measured > 5.0} {
-          set step $measured
-        }
+        set ::ct_step($branch) [expr {min(max($measured, $::clock_tree(stage_low)), $::clock_tree(stage_high))}]
       }
-      set extra [expr {round(($::ct_target - $::ct_target_bias($branch) - $arrival) / $step)}]
+      lappend steps $::ct_step($branch)
+      set extra [expr {round(($::ct_target - $::ct_target_bias($branch) - $arrival) / $::ct_step($branch))}]
       if {$extra != 0 && $count + $extra >= 0} {
         ct_set_chain $branch [expr {$count + $extra}]
         incr moved
       }
     }
-    puts [format "Clock: round %d, %d branches recounted, stage %.1f ps at SS" $round $moved $step]
+    puts [format "Clock: round %d, %d branches recounted, stages %.1f to %.1f ps at SS" $round $moved \
+      [tcl::mathfunc::min {*}$steps] [tcl::mathfunc::max {*}$steps]]
     if {$moved == 0} {
       break
     }
