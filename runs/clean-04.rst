@@ -58,6 +58,35 @@ wire changes. Run on a copy of this run's routed partition
   worst slack min 4.5
 
 Of the 24 swaps, 15 are RVT to LVT and 9 LVT to SLVT (the estimate buffer's three fan-out buffers and six input delay cells). The release run was
-started again from ``45bf0c0`` as ``clean-05``. This run went on at a lower
-priority only to show the top early, and its sign-off figures are not a
-release's.
+started again from ``45bf0c0`` as ``clean-05``, and this run went on at a
+lower priority only to show the top early.
+
+The top's tree
+--------------
+
+The top's clock tree then came out of the tree step far from balanced, and
+the repair after it left setup at -80.7 ps (TNS -449.6 ps) at SS::
+
+  Clock: target 514.2 ps at SS, set by pair56
+  Clock: round 1, 56 branches recounted, stage 20.0 ps at SS
+  Clock: round 2, 50 branches recounted, stage 14.4 ps at SS
+  Clock: round 3, 44 branches recounted, stage 10.8 ps at SS
+  Clock: round 4, 36 branches recounted, stage 14.1 ps at SS
+  Clock: branches -40.1 .. +269.4 ps from the target at SS after sizing their last buffer
+
+The spare flops give the spine 59 branches where ``top-23`` had 23, many of
+them single leaves far from the spine, whose chains move the load on their
+trunk tap and so the arrival of the other branches on it. The level count
+used one stage for all branches, taken from whichever branch was measured
+last, and a branch whose chain had barely moved set it as low as 10.8 ps, so
+the others took up to 16 levels. Each branch now measures its own stage,
+held to 15 to 30 ps, over up to eight rounds (``bbfb5bf``). The tree step
+alone, run again on this run's placed top::
+
+  Clock: round 2, 50 branches recounted, stages 15.0 to 23.2 ps at SS
+  Clock: round 8, 17 branches recounted, stages 15.0 to 22.9 ps at SS
+  Clock: branches -15.1 .. +15.8 ps from the target at SS after sizing their last buffer
+
+Seventeen branches still swing by one level between rounds. This run and
+``clean-05`` were stopped, and the release run was started again from
+``bbfb5bf`` as ``clean-06``.

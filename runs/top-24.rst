@@ -64,7 +64,10 @@ Results
      - -13.9 ps, +9.0 ps
      - -41.7 ps, -4.4 ps
 
-The worst setup paths after global route are ``out_ready`` into the egress
+The tree's level count did not settle: its branches ended -30.8 to
++174.5 ps from the target at SS after sizing, against -13.1 to +2.9 ps in
+``top-23``. This was found only in ``clean-04`` (below), and it explains
+much of the gap. The worst setup paths after global route are ``out_ready`` into the egress
 skid control (-27.4 ps on the placement estimate), whose input path carries
 five ``BUFx2`` that hold repair put in at the tree. The worst hold paths are
 merge scan links at the merge strip (-2.7 ps). Both are the top's known
