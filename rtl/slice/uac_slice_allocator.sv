@@ -76,7 +76,8 @@ module uac_slice_allocator
   // Each partial sum is a carry-save tree of 3:2 compressors (8, 6, 4 and 3 rows) and one
   // adder. Written as a plain sum, synthesis turns it into a shape that the equivalence
   // proof against the RTL does not finish.
-  localparam int SUM_ROWS[4] = '{8, 6, 4, 3};
+  // rows at each level, a nibble a level from level 0 up
+  localparam logic [15:0] SUM_ROWS = 16'h3468;
 
   function automatic logic [1:0][6:0] carry_save(input logic [7:0][3:0] widths);
     logic [7:0][6:0] rows;
@@ -85,24 +86,27 @@ module uac_slice_allocator
       rows[i] = 7'(widths[i]);
     for (int level = 0; level < 4; level++) begin
       next = '0;
-      for (int g = 0; g < SUM_ROWS[level] / 3; g++) begin
+      for (int g = 0; g < SUM_ROWS[4*level +: 4] / 3; g++) begin
         next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
         next[2*g+1] = (rows[3*g] & rows[3*g+1] | rows[3*g] & rows[3*g+2] | rows[3*g+1] & rows[3*g+2]) << 1;
       end
-      for (int r = 3 * (SUM_ROWS[level] / 3); r < SUM_ROWS[level]; r++)
-        next[r - SUM_ROWS[level] / 3] = rows[r];
+      for (int r = 3 * (SUM_ROWS[4*level +: 4] / 3); r < SUM_ROWS[4*level +: 4]; r++)
+        next[r - SUM_ROWS[4*level +: 4] / 3] = rows[r];
       rows = next;
     end
-    return rows[1:0];
+    return {rows[1], rows[0]};
   endfunction
 
   logic [3:0][6:0] partial;
   logic [8:0]      total;
+  logic [127:0]    count_bits;
+
+  assign count_bits = count;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       logic [1:0][6:0] rows;
-      rows = carry_save(count[8*k +: 8]);
+      rows = carry_save(count_bits[32*k +: 32]);
       partial[k] <= rows[0] + rows[1];
     end
   end

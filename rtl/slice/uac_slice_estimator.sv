@@ -117,7 +117,8 @@ module uac_slice_estimator (
   // A square is the sum of fifteen rows, here a carry-save tree of 3:2 compressors (15, 10,
   // 7, 5, 4 and 3 rows) and one adder. Written as a plain sum, synthesis turns it into a
   // shape that the equivalence proof against the RTL does not finish.
-  localparam int SQUARE_ROWS[6] = '{15, 10, 7, 5, 4, 3};
+  // rows at each level, a nibble a level from level 0 up
+  localparam logic [23:0] SQUARE_ROWS = 24'h3457AF;
 
   function automatic logic [1:0][29:0] square_rows(input logic [14:0] value);
     logic [14:0][29:0] rows;
@@ -126,15 +127,15 @@ module uac_slice_estimator (
       rows[i] = {30{value[i]}} & ((30'(value >> (i + 1)) << (2 * i + 2)) | (30'd1 << (2 * i)));
     for (int level = 0; level < 6; level++) begin
       next = '0;
-      for (int g = 0; g < SQUARE_ROWS[level] / 3; g++) begin
+      for (int g = 0; g < SQUARE_ROWS[4*level +: 4] / 3; g++) begin
         next[2*g] = rows[3*g] ^ rows[3*g+1] ^ rows[3*g+2];
         next[2*g+1] = (rows[3*g] & rows[3*g+1] | rows[3*g] & rows[3*g+2] | rows[3*g+1] & rows[3*g+2]) << 1;
       end
-      for (int r = 3 * (SQUARE_ROWS[level] / 3); r < SQUARE_ROWS[level]; r++)
-        next[r - SQUARE_ROWS[level] / 3] = rows[r];
+      for (int r = 3 * (SQUARE_ROWS[4*level +: 4] / 3); r < SQUARE_ROWS[4*level +: 4]; r++)
+        next[r - SQUARE_ROWS[4*level +: 4] / 3] = rows[r];
       rows = next;
     end
-    return rows[1:0];
+    return {rows[1], rows[0]};
   endfunction
 
   logic             valid_2;
