@@ -120,3 +120,23 @@ keep 110.0 and 165.1 ps at SS (130.2 and 149.7 ps before), the partial sums
 347.3 ps (351.5) and the queue 437.7 ps (463.6), so the partition's margin
 stays on its scan port path. ``decide_used[0]`` is still listed as a
 register only the RTL has.
+
+Icarus form
+-----------
+
+The four-state run of CI stopped on the first form of the trees, because
+Icarus does not read array parameters::
+
+  FAIL Icarus build, first error: rtl/slice/uac_slice_allocator.sv:79: sorry: unpacked array parameters are not supported yet.
+
+Packed array parameters fail the same way, and a function in the loop
+bounds is not unrolled by ``read_slang`` (``unroll limit of 4000
+exhausted``). Commit ``612d2c0`` takes the row counts from a vector
+parameter, a nibble a level, reads the widths through a flat copy and
+returns the last two rows by concatenation. The four-state run passes, and
+on a placed netlist of that RTL (4 threads, ``build/dev``) the ``rtl`` check
+proved 8,793 of 8,793 register next states, 66 outputs and 417 macro inputs
+in 131 s, with no note of random cycles. Synthesis gave 50,449 cells against
+50,600 for the first form, since ABC follows the order of its input.
+``design``, ``bench``, ``coverage`` (709 points) and ``mutants`` passed on
+it, with the section loader's busy flag the only survivor.
