@@ -277,9 +277,9 @@ Release 1.2 adds clusters of spare cells to the base layers of both levels,
 so that a late fix can be made in metal only, and proves every equivalence
 point. Nothing else changes. The plan for it was read against the
 requirements and the flow and records of release 1.1, and five cases were
-found, all in the spare cells. Runs ``slice-19`` and ``top-24`` rebuild the
-two levels with the clusters in, and ``clean-04`` is the release's
-``make signoff``.
+found, all in the spare cells. Runs ``slice-19`` and ``top-24`` judged the
+clusters at global route, and ``clean-06`` routed both levels with them.
+The release's own ``make signoff`` is still to run.
 
 .. list-table::
    :header-rows: 1
@@ -299,8 +299,8 @@ two levels with the clusters in, and ``clean-04`` is the release's
      - ``NOR2xp67``, and every master of the cluster is taken by name from
        the kit's LEFs. The script stops with the missing name if a master is
        not in the loaded libraries.
-     - CI of the landing that brings the clusters in (``.ci/run``, partition
-       flow through placement), ``top-24`` for the top
+     - CI through the partition's placement with the clusters in (``.ci/run``
+       on ``612d2c0``), ``top-24`` and ``clean-06`` for the top
    * - E2
      - Spare flops of a plain type (``DFFHQNx1``) fail the full-scan item of
        the floorplan check at both levels, which takes every flop to be a
@@ -311,9 +311,11 @@ two levels with the clusters in, and ``clean-04`` is the release's
        ``scan_en`` and clock on ``clk``. They are created before scan
        stitching, which puts them on the chains like any other flop, and
        the top's spare flops only on the top's own chains.
-     - Floorplan check, the ``chains`` item of the spare check
-       (``scripts/check_spares.py``) and scan shift through all 36 chains,
-       with the spares in (``slice-19``, ``top-24``, ``clean-04``)
+     - Floorplan check and scan shift of the placed partition's four chains
+       in CI, and the ``chains`` item of the spare check
+       (``scripts/check_spares.py``) on the routed levels of ``clean-06``.
+       The scan shift through all 36 routed chains runs in the release's
+       ``make signoff``, which has not run yet
    * - E3
      - An ECO flop hung by hand on the nearest leaf net lands on a gated leaf
        about half the time, since the partition has 428 gate copies against
@@ -324,8 +326,8 @@ two levels with the clusters in, and ``clean-04`` is the release's
        tree builder puts them on ungated leaves, and an ECO never moves a
        flop's clock.
      - The ``clock`` item of the spare check, every spare flop on an
-       ungated leaf, on the routed databases of ``slice-19``, ``top-24`` and
-       ``clean-04``
+       ungated leaf, on the routed databases of ``clean-06`` (80 flops in the
+       partition, 120 at the top)
    * - E4
      - The planned counts did not meet the plan's own distances. One cluster
        on the spine axis leaves the ends of the merge strip about 126 um
@@ -338,9 +340,10 @@ two levels with the clusters in, and ``clean-04`` is the release's
        a quarter and three quarters of its height, station spares in the
        station's group, and the distance measured over the rows that hold
        design cells. The partition has 40 clusters and the top 60.
-     - The ``distance`` item of the spare check on both routed levels
-       (25 um in the partition, 40 um at the top), which fails on a
-       database with a cluster removed (``tests/spares``)
+     - The ``distance`` item of the spare check on both routed levels of
+       ``clean-06`` (23.3 um in the partition against 25, 35.4 um at the top
+       against 40), which fails on a database with a cluster removed
+       (``tests/spares``, in CI)
    * - E5
      - A metal-only ECO cannot close hold or slew the way the flow does,
        because a flavour swap and a new hold cell both change the base

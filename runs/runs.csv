@@ -47,3 +47,7 @@ clean-02,2026-12-24,1523b78,both,final,15.2,0.0,1.2,0,0,,
 clean-03,2026-12-24,f03588f,both,final,4.1,0.0,3.7,0,0,,
 slice-19,2026-12-25,2084456,uac_slice,grt,-0.8,,6.4,0,,55150,7934
 top-24,2026-12-25,2afef17,uac,grt,-41.7,,-4.4,0,,23664,3416
+clean-04,2026-12-25,34080db,uac_slice,final,-3.5,-6.3,4.5,0,,55150,7934
+clean-04,2026-12-25,34080db,uac,cts,-80.7,-449.6,12.1,,,,
+clean-06,2026-12-25,bbfb5bf,uac_slice,final,17.0,0.0,4.5,0,,55150,7934
+clean-06,2026-12-25,bbfb5bf,uac,route,0.9,,-4.4,0,,21838,3176
