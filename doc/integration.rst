@@ -659,7 +659,8 @@ folders, with the full path of every figure beside them. It times setup at
 SS and hold at FF in both modes as sign-off does, on the same database,
 parasitics, libraries and SDC, and fails unless its worst slack of each
 mode and corner equals sign-off's and falls in one of the classes. The figures below are those of
-release 1.1 (run ``clean-03``). Register names are given without the
+release 1.1 (run ``clean-03``), and the target gives release 1.2's from its
+own sign-off run. Register names are given without the
 synthesis suffix.
 
 .. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-03``

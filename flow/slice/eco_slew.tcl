@@ -1,12 +1,13 @@
-# Slew ECO on the routed partition by buffer insertion
+# Slew ECO on a routed level by buffer insertion
 #
 # A net whose far loads see more slew than a faster driver can mend gets a
 # buffer of its own for them. In run slice-17 the query tree's gate copies
 # shared their gates' test-enable net, buffered at placement, and 16 SE pins
 # at the far end of one such net saw 357 ps at SS after routing against 249 ps
-# estimated. The new buffer stands at the centre of the loads over the limit
-# and drives them alone. Only the new cells are legalized, and the nets that
-# they touch are routed again. With nothing to do the database is left as is.
+# estimated. The new buffer stands halfway from the driver to the centre of
+# the loads over the limit and drives them alone. Only the new cells are
+# legalized, and the nets that they touch are routed again. With nothing to
+# do the database is left as is.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_eco_in.odb 5_eco_in.sdc
@@ -72,8 +73,12 @@ dict for {driver far} $over {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
     set worst [expr {max($worst, $slew)}]
   }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
+  # halfway from the driver to the far loads, so that a single load at the
+  # end of a long wire gets a repeater (clean-06: a buffer beside the load
+  # left the top's ret_credit wire at 350.7 ps against 363.7)
+  set driver_box [[sta::sta_to_db_pin [get_pins $driver]] getBBox]
+  set x [expr {($sum_x / [llength $pins] + ([$driver_box xMin] + [$driver_box xMax]) / 2.0 / $units) / 2}]
+  set y [expr {($sum_y / [llength $pins] + ([$driver_box yMin] + [$driver_box yMax]) / 2.0 / $units) / 2}]
   set old_net [sta::sta_to_db_net [get_nets -of_objects [get_pins $driver]]]
   insert_buffer -buffer_cell $buffer_cell -load_pins $pins -location [list $x $y] \
     -buffer_name eco_slew_$count -net_name eco_slew_net_$count

@@ -20,3 +20,12 @@ export ECO_CLOCK_LEVEL_CELL = BUFx24_ASAP7_75t_L
 # extraction take faster flavours, and a cell at a DRC marker tries these sites
 export ECO_SETUP_SWAP_MARGIN = 25
 export TOP_DRC_SHIFTS = 2 -2 4 -4 6 -6
+
+# A launching flop goes one flavour slower for hold only where its paths keep
+# the setup margin and this much more, read before any swap (ps)
+export ECO_LAUNCH_HEADROOM = 15
+
+# Far loads over the slew limit that no swap mends take a buffer of their own
+# (the partition's eco_slew.tcl). In clean-06 an SLVT INVx4 of return station 2
+# drove 363.7 ps at SS after routing, with no faster flavour.
+export ECO_SLEW_BUFFER = BUFx6f_ASAP7_75t_L

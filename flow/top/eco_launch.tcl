@@ -31,8 +31,14 @@ proc launching_register {pin} {
   if {[llength $drivers] != 1} {
     return ""
   }
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-  if {![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+  # A net driven from a port or a partition pin has no flop to swap, and
+  # asking the database for its cell's master crashed the session (clean-06).
+  set cells [get_cells -quiet -of_objects $drivers]
+  if {[llength $cells] != 1} {
+    return ""
+  }
+  set inst [sta::sta_to_db_inst $cells]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
     return ""
   }
   return $inst
@@ -53,15 +59,23 @@ puts "ECO: launch swaps, before"
 report_worst_slack -min -digits 1
 report_worst_slack -max -digits 1
 
-set swaps 0
+# Every candidate is judged before any swap, with the setup that its paths
+# have now and room for the slower flavour's clock-to-output. A swap taken
+# back in the same session left the timer broken in run top-20. The path ends
+# are read out before any other query, since a slack query updates the timer
+# and leaves them stale (an abort in clean-06).
+set ends {}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
     -slack_max $margin] {
-  set pin [get_full_name [get_property $path endpoint]]
+  lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+set chosen [dict create]
+foreach {pin slack} $ends {
   if {[string first / $pin] < 0} {
     continue
   }
   set launch [launching_register $pin]
-  if {$launch eq ""} {
+  if {$launch eq "" || [dict exists $chosen [$launch getName]]} {
     continue
   }
   set old [[$launch getMaster] getName]
@@ -70,14 +84,19 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
     puts "ECO: [$launch getName] $old has no slower flavor, $pin left"
     continue
   }
-  $launch swapMaster [$db findMaster $new]
-  if {[register_setup_slack $launch] < $setup_margin} {
-    $launch swapMaster [$db findMaster $old]
+  if {[register_setup_slack $launch] < $setup_margin + $::env(ECO_LAUNCH_HEADROOM)} {
     puts "ECO: [$launch getName] $old left for setup, $pin left"
     continue
   }
-  puts [format "ECO: %s %s -> %s, launching %s (%.1f ps)" [$launch getName] $old $new $pin \
-    [get_property $path slack]]
+  dict set chosen [$launch getName] [list $new $pin $slack]
+}
+set swaps 0
+dict for {name item} $chosen {
+  lassign $item new pin slack
+  set launch [[ord::get_db_block] findInst $name]
+  set old [[$launch getMaster] getName]
+  $launch swapMaster [$db findMaster $new]
+  puts [format "ECO: %s %s -> %s, launching %s (%.1f ps)" $name $old $new $pin $slack]
   incr swaps
 }
 puts "ECO: $swaps launch swaps"

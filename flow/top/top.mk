@@ -63,7 +63,7 @@ TOP_ROUTE_RESULTS := $(addprefix $(TOP_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/uac/base_eco
 TOP_ECO_INPUTS := $(TOP_RESULTS)/5_route.sha256 flow/top/closing.mk flow/top/eco.mk flow/common/eco_hold.tcl \
   flow/common/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_launch.tcl flow/top/eco_route.tcl \
-  flow/common/hold_pad.tcl flow/top/drc_markers.txt
+  flow/common/hold_pad.tcl flow/top/drc_markers.txt flow/slice/eco_slew.tcl
 TOP_ECO_OUTPUTS := $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 TOP_FINAL_INPUTS := $(TOP_ECO_RESULTS)/5_route.sha256 flow/top/closing.mk $(SLICE_VIEWS)/uac_slice.gds
@@ -134,6 +134,10 @@ ifeq ($(TOP_HOLD_ECO),1)
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_clock_extract
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_eco_clock
+	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_slew_extract
+	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	  RUN_SCRIPT=$(ROOT)/flow/slice/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
