@@ -8,7 +8,10 @@
 # and for what no swap reaches:
 # * a flop-to-flop link (a scan link) that still misses hold at FF gets a
 #   delay cell at its endpoint pin, the smallest that covers the miss within
-#   the setup it has (hold_pad.tcl's cells);
+#   the setup it has (hold_pad.tcl's cells); so does a link from an input
+#   port to a register pin, whose RVT hold buffers no swap slows further
+#   (clean-06: scan_in[32] into spare_14_26_flop_0/SI, -2.8 ps at FF, a spare
+#   flop at the south edge that starts chain 32, with 231.7 ps of setup);
 # * each DRC marker that sign-off found and the router did not (V1 corner
 #   spacing, which the router's rules don't hold) in TOP_DRC_MARKERS, one a
 #   line "RULE X1 Y1 X2 Y2 RUN" in um as sign-off's report gives it ('#'
@@ -108,7 +111,13 @@ foreach path [find_timing_paths -path_delay min -slack_max $margin -group_path_c
 }
 set links {}
 foreach {start end slack} $ends {
-  if {[llength [get_ports -quiet $start]] || [llength [get_ports -quiet $end]]} {
+  if {[llength [get_ports -quiet $end]]} {
+    continue
+  }
+  if {[llength [get_ports -quiet $start]]} {
+    if {[get_property [get_ports $start] direction] eq "input"} {
+      lappend links [list $end $slack [get_property [get_pins $end] slack_max]]
+    }
     continue
   }
   set drivers [get_pins -of_objects [get_nets -of_objects [get_pins $end]] -filter "direction == output"]
@@ -148,7 +157,7 @@ foreach link $links {
   puts [format "ECO: %s from %s, hold %.1f ps, setup %.1f ps: %s" $name $driver $hold $setup $cell]
   incr inserted
 }
-puts "ECO: $inserted delay cells at flop-to-flop links"
+puts "ECO: $inserted delay cells at flop-to-flop and port-to-register links"
 
 set markers {}
 set stream [open $::env(TOP_DRC_MARKERS)]
