@@ -148,5 +148,18 @@ first flop of chain 32, which stitching took from the south band's spare
 cluster at x = 26 um. The port path reaches it through the chain's input
 buffer, so neither the launch swaps nor the delay cells of the routing ECO,
 which serve flop-to-flop links, touch it. The hold pad at the tree had left
-four input endpoints under 8 ps for setup in ``clean-04``. This is open for
-the next release run.
+four input endpoints under 8 ps for setup in ``clean-04``.
+
+The routing ECO (``6588c20``) now gives a link from an input port to a
+register pin the same delay cell as a flop-to-flop link. Run alone on the
+same copy (``build/dev/c06top2``), it put one ``HB1xp67_ASAP7_75t_L`` at the
+spare flop's scan input, routed it in 4 minutes with 0 violations, and on a
+new extraction of the result::
+
+  ECO: spare_14_26_flop_0/SI from hold10966, hold -2.8 ps, setup 231.7 ps: HB1xp67_ASAP7_75t_L
+  ECO: 1 delay cells at flop-to-flop and port-to-register links
+  scan_in[32] -> spare_14_26_flop_0/SI        +7.9 ps at FF
+  worst slack min 2.2   (spare_711_127_flop_0/SI, a link inside one spare cluster)
+  worst slack max 31.1
+
+These are the flow's extraction, not sign-off's.
