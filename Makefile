@@ -120,7 +120,8 @@ SLICE_ROUTE_RESULTS := $(addprefix $(SLICE_RESULTS)/,5_2_route.odb 5_3_fillcell.
 SLICE_ECO_VARIANT := $(SLICE_VARIANT)_eco
 SLICE_ECO_RESULTS := $(SLICE_WORK)/results/asap7/uac_slice/$(SLICE_ECO_VARIANT)
 SLICE_ECO_INPUTS := $(SLICE_RESULTS)/5_route.sha256 flow/slice/closing.mk flow/slice/eco.mk flow/common/eco_hold.tcl \
-  flow/common/eco_extract.tcl flow/slice/eco_slew.tcl flow/slice/eco_setup.tcl
+  flow/common/eco_extract.tcl flow/slice/eco_slew.tcl flow/slice/eco_setup.tcl \
+  flow/common/eco_access.tcl flow/common/eco_retry.sh
 SLICE_ECO_OUTPUTS := $(addprefix $(SLICE_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 SLICE_FINAL_INPUTS := $(SLICE_ECO_RESULTS)/5_route.sha256 flow/slice/closing.mk
@@ -200,7 +201,9 @@ slice-eco-run:
 ifeq ($(SLICE_HOLD_ECO),1)
 	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_slew_extract
-	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	bash flow/common/eco_retry.sh $(SLICE_WORK)/logs/asap7/uac_slice/$(SLICE_ECO_VARIANT)/5_eco_slew.log \
+	  $(SLICE_ECO_RESULTS)/5_eco_slew_access.txt $(ECO_ROUTE_TRIES) \
+	  $(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
 	$(SLICE_ORFS) DESIGN_CONFIG=$(ROOT)/flow/slice/eco.mk DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  FLOW_VARIANT=$(SLICE_ECO_VARIANT) run RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract

@@ -109,6 +109,12 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
+# nets at pins that an earlier run of this step found without access point
+source $::env(UAC_ROOT)/flow/common/eco_access.tcl
+foreach name [eco_access_nets] {
+  dict set touched $name 1
+}
+
 dict for {name flag} $touched {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {

@@ -63,7 +63,8 @@ TOP_ROUTE_RESULTS := $(addprefix $(TOP_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 
 TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/uac/base_eco
 TOP_ECO_INPUTS := $(TOP_RESULTS)/5_route.sha256 flow/top/closing.mk flow/top/eco.mk flow/common/eco_hold.tcl \
   flow/common/eco_extract.tcl flow/top/eco_clock.tcl flow/top/eco_launch.tcl flow/top/eco_route.tcl \
-  flow/common/hold_pad.tcl flow/top/drc_markers.txt flow/slice/eco_slew.tcl
+  flow/common/hold_pad.tcl flow/top/drc_markers.txt flow/slice/eco_slew.tcl \
+  flow/common/eco_access.tcl flow/common/eco_retry.sh
 TOP_ECO_OUTPUTS := $(addprefix $(TOP_ECO_RESULTS)/,5_route.odb 5_route.sdc)
 
 TOP_FINAL_INPUTS := $(TOP_ECO_RESULTS)/5_route.sha256 flow/top/closing.mk $(SLICE_VIEWS)/uac_slice.gds
@@ -118,6 +119,11 @@ top-route: top-global-route
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 TOP_HOLD_ECO ?= 1
+# A routed ECO step runs again where its detailed route stops at a pin without
+# access point (flow/common/eco_retry.sh), at most this many times in all
+ECO_ROUTE_TRIES ?= 4
+TOP_ECO_LOGS := $(TOP_WORK)/logs/asap7/uac/base_eco
+TOP_ECO_RETRY = bash flow/common/eco_retry.sh $(TOP_ECO_LOGS)/$(1).log $(TOP_ECO_RESULTS)/$(1)_access.txt $(ECO_ROUTE_TRIES)
 
 top-eco: top-route
 	@$(STAGE) $(TOP_ECO_RESULTS)/5_route.sha256 '$(TOP_SETTINGS) | $(TOP_HOLD_ECO)' \
@@ -132,11 +138,11 @@ top-eco-run:
 ifeq ($(TOP_HOLD_ECO),1)
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_clock_extract
-	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	$(call TOP_ECO_RETRY,5_eco_clock) $(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/eco_clock.tcl RUN_LOG_NAME_STEM=5_eco_clock
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_slew_extract
-	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	$(call TOP_ECO_RETRY,5_eco_slew) $(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/slice/eco_slew.tcl RUN_LOG_NAME_STEM=5_eco_slew
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_eco_extract
@@ -144,7 +150,7 @@ ifeq ($(TOP_HOLD_ECO),1)
 	  RUN_SCRIPT=$(ROOT)/flow/common/eco_hold.tcl RUN_LOG_NAME_STEM=5_eco
 	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/eco_launch.tcl RUN_LOG_NAME_STEM=5_eco_launch
-	$(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
+	$(call TOP_ECO_RETRY,5_eco_route) $(TOP_ORFS) DESIGN_CONFIG=$(ROOT)/flow/top/eco.mk FLOW_VARIANT=base_eco run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/eco_route.tcl RUN_LOG_NAME_STEM=5_eco_route \
 	  TOP_DRC_MARKERS=$(ROOT)/flow/top/drc_markers.txt
 else
