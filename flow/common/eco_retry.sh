@@ -20,7 +20,7 @@ for ((attempt = 1; attempt <= tries; attempt++)); do
   if [ $status -eq 0 ]; then
     exit 0
   fi
-  pin=$(grep -o 'ERROR DRT-1231\] Pin [^ ]* does not have access point' "$log" 2>/dev/null | tail -n 1 | cut -d' ' -f3)
+  pin=$(grep -o 'ERROR DRT-1231\] Pin [^ ]* does not have access point' "$log" 2>/dev/null | tail -n 1 | cut -d' ' -f4)
   if [ -z "$pin" ]; then
     echo "eco_retry: the step failed with status $status, not for a pin without access point ($log)" >&2
     exit $status
