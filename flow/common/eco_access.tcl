@@ -3,6 +3,11 @@
 # eco_retry.sh). The file ECO_ACCESS_PINS lists one pin a line, as the router
 # names it. A pin listed once gives its own net; each further listing of the
 # same pin adds the signal nets of every cell within 2 um more of its cell.
+# Once ECO_ACCESS_ALL pins are listed (1 by default), every routed net is
+# routed again on its guides instead: on a copy of clean-07's top the slew
+# step stopped at a second merge flop's pin once the first pin's net was
+# routed again, and each run up to such a stop costs up to a third of a full
+# detailed route (14 minutes for the top at 8 threads).
 proc eco_access_nets {} {
   set nets {}
   if {![info exists ::env(ECO_ACCESS_PINS)] || ![file exists $::env(ECO_ACCESS_PINS)]} {
@@ -12,13 +17,25 @@ proc eco_access_nets {} {
   set units [$block getDbUnitsPerMicron]
   set stream [open $::env(ECO_ACCESS_PINS)]
   set count [dict create]
+  set listed 0
   foreach line [split [read $stream] "\n"] {
     set line [string trim $line]
     if {$line ne ""} {
       dict incr count $line
+      incr listed
     }
   }
   close $stream
+  set all [expr {[info exists ::env(ECO_ACCESS_ALL)] ? $::env(ECO_ACCESS_ALL) : 1}]
+  if {$listed >= $all} {
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+        lappend nets [$net getName]
+      }
+    }
+    puts "ECO: $listed pins had no access point in earlier runs; all [llength $nets] routed nets are routed again on their guides"
+    return $nets
+  }
   dict for {pin times} $count {
     set slash [string last / $pin]
     set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]

@@ -4,7 +4,8 @@
 # that the ECO did not touch (clean-07: the SE pin of a merge flop beside a
 # BUFx16f, in the top's slew step). Each such pin is added to the file
 # ECO_ACCESS_PINS, and the step, which starts again from its unchanged input
-# database, then routes that pin's net again too (flow/common/eco_access.tcl).
+# database, then routes every routed net again on its guides, or with
+# ECO_ACCESS_ALL above 1 first the listed pins' nets (flow/common/eco_access.tcl).
 # Any other failure, or the same stop after TRIES runs, fails the step.
 # usage: eco_retry.sh LOG PINS TRIES command...
 set -uo pipefail
