@@ -64,9 +64,11 @@ partition therefore face the spine.
 A first merge strip of 25.92 um still overflowed at global route, and the strip
 was widened to 60.48 um.
 
-A partition's ``bc_*`` pins lie 52.1 to 88.0 um above its lower edge, its
-``ret_*`` pins 123.2 to 132.5 um, ``ret_credit`` at 132.6 um, ``rst_n`` at
-103.7 um and its scan pins between 3.3 and 134.8 um. Both copies of a pair
+A partition's ``bc_*`` pins lie 63.6 to 90.7 um above its lower edge, its
+``ret_*`` pins 123.2 to 129.4 um, ``ret_credit`` at 129.5 um, ``rst_n`` at
+103.7 um and its scan pins between 8.1 and 134.8 um (run ``clean-07``; the
+pin placer follows the netlist, and release 1.1 had 52.1 to 88.0 um,
+123.2 to 132.5 um, 132.6 um and 3.3 to 134.8 um). Both copies of a pair
 share these heights, since ``MY`` mirrors only in x.
 
 The station fences are exclusive placement regions. Inside the spine they use

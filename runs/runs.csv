@@ -51,3 +51,5 @@ clean-04,2026-12-25,34080db,uac_slice,final,-3.5,-6.3,4.5,0,,55150,7934
 clean-04,2026-12-25,34080db,uac,cts,-80.7,-449.6,12.1,,,,
 clean-06,2026-12-25,bbfb5bf,uac_slice,final,17.0,0.0,4.5,0,,55150,7934
 clean-06,2026-12-25,bbfb5bf,uac,route,0.9,,-4.4,0,,21838,3176
+clean-07,2026-12-25,6588c20,uac_slice,final,29.4,0.0,2.0,0,0,55178,7953
+clean-07,2026-12-25,6588c20,uac,final,26.9,0.0,1.9,0,0,22526,

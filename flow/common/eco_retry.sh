@@ -27,7 +27,7 @@ for ((attempt = 1; attempt <= tries; attempt++)); do
     exit $status
   fi
   echo "$pin" >> "$pins"
-  echo "eco_retry: run $attempt stopped at $pin without access point; the next run routes its net again" >&2
+  echo "eco_retry: run $attempt stopped at $pin without access point; the next run routes again the nets that eco_access.tcl gives" >&2
 done
 echo "eco_retry: still a pin without access point after $tries runs ($pins)" >&2
 exit 1
