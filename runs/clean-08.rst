@@ -1,0 +1,34 @@
+clean-08: release run of 1.2 at 0b48b58, in progress when recorded
+==================================================================
+
+``make signoff`` started at 14:39 UTC in a fresh clone of ``0b48b58``
+(``/work/rel12e``) with an empty build folder, at 8 flow threads and 8
+sign-off jobs. This record was written while the top's sign-off was still
+running, so it is no release record: the command's exit status, the top's
+verdict and the own checks after it are not known here.
+
+What had finished:
+
+* The flow built both levels to GDS and views from 14:39 to 17:09. The
+  partition equals ``clean-07``'s (the same stage checksums up to routing,
+  and the same netlist, Liberty views and LEF after its ECO).
+* The top's ECO stopped twice at the SE pin of
+  ``u_merge/g_slot[7].word[54]`` (DRT-1231), in the slew step and in the
+  routing step, and each step ran again with every routed net routed again
+  on its guides (``flow/common/eco_retry.sh``). The routing step gave the
+  same 73 delay cells to port-to-register and flop-to-flop links as the copy
+  of ``clean-07`` (``build/dev/c07top``).
+* ``SIGNOFF PASS uac_slice: 28 passed`` at 17:29, with ``--record`` and
+  ``lock`` compared; ``rtl`` passed with no note that a point rests on
+  simulation. Setup +29.4 / +93.1 / +123.5 ps and hold +24.3 / +14.3 /
+  +2.0 ps at SS / TT / FF, power 33.5 mW: the figures of ``clean-07``'s
+  partition.
+* Flat timing: ``FLAT PASS``, setup +26.92 / +106.27 / +142.74 ps and hold
+  +20.12 / +9.14 / +1.89 ps at SS / TT / FF, the figures of ``clean-07``'s
+  levels through ``HEAD``'s ECO to the last digit, so the top of this run
+  times as that copy's did.
+
+The top's sign-off started at 17:32. On the copy it passed every check but
+``levels`` and ``record``, which failed only because that run had no
+``--record`` (run record ``clean-07``). The own check ``zero-tail`` is a
+listed miss and fails in this run too, so the command will exit with 1.
