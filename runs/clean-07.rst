@@ -192,3 +192,25 @@ thread counts for the top's ECO, so they stand in for no release. The
 pictures ``runs/clean-07-slice.png`` and ``runs/clean-07-top.png`` are drawn
 from the same pair (``make slice-floorplan-picture`` and ``make
 top-floorplan-picture``).
+
+Margins by path class of the top's copy (the same script on its sign-off
+folder, functional mode)::
+
+  mode func
+    class                     setup SS    hold FF
+    register to register        +89.54      +1.89
+    input to register           +29.77     +10.93
+    register to output          +68.58     +59.78
+    input to output               none       none
+    into the partitions        +353.46     +47.60
+    out of the partitions      +309.74     +47.39
+    scan link, flop to flop     +26.92      +4.39
+    scan link from scan_in     +144.47     +11.86
+    scan link to scan_out      +278.25     +54.51
+    all paths                   +26.92      +1.89
+    sign-off                    +26.92      +1.89
+
+
+The worst setup, +26.92 ps, is a scan station link (``u_scan_south`` to
+``u_tap3/u_scan``), which shifts through D in both modes; the worst hold,
++1.89 ps, the broadcast link into tap 1.

@@ -32,3 +32,26 @@ The top's sign-off started at 17:32. On the copy it passed every check but
 ``levels`` and ``record``, which failed only because that run had no
 ``--record`` (run record ``clean-07``). The own check ``zero-tail`` is a
 listed miss and fails in this run too, so the command will exit with 1.
+
+Margins by path class of this run's partition (``make timing-classes``'s script on its
+sign-off folder, functional mode; the integration notes still give release
+1.1's)::
+
+  mode func
+    class                     setup SS    hold FF
+    register to register        +29.40      +6.29
+    input to register           +33.66      +2.02
+    register to output          +52.45     +49.94
+    input to output               none       none
+    into the SRAMs             +316.99     +29.03
+    out of the SRAMs           +609.04    +196.30
+    scan link, flop to flop    +630.91      +7.09
+    scan link from scan_in      +49.38      +8.43
+    scan link to scan_out       +34.63     +46.67
+    all paths                   +29.40      +2.02
+    sign-off                    +29.40      +2.02
+
+
+Its worst hold, +2.02 ps, is ``bc_data[14]`` into the ingress register, and
+the scan link from ``scan_in[2]``, release 1.1's worst setup path (+4.07 ps),
+now has +49.38 ps.
