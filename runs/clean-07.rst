@@ -180,7 +180,7 @@ the scan shift ran on the same pair.
      - 4 x 2,200 and 921 to 922
 
 The partition's hold at FF, +2.0 ps, is 1.7 ps below release 1.1's +3.7 ps,
-inside the 2 ps that the job allows; its setup at SS rose from +4.1 to
+inside the 2 ps that release 1.2 allows; its setup at SS rose from +4.1 to
 +29.4 ps, because the setup swaps of its ECO now run, and the worst path is
 a functional one. The top's hold at FF, +1.9 ps, sits on a broadcast link
 from the trunk station into tap 1, whose gated branch ends 28.6 ps after the
