@@ -28,7 +28,9 @@ What had finished:
   levels through ``HEAD``'s ECO to the last digit, so the top of this run
   times as that copy's did.
 
-The top's sign-off started at 17:32. On the copy it passed every check but
+The top's sign-off started at 17:32 and ended at 18:19 with
+``SIGNOFF PASS uac: 29 passed``; the own checks after it were still running when this record
+was written. On the copy it passed every check but
 ``levels`` and ``record``, which failed only because that run had no
 ``--record`` (run record ``clean-07``). The own check ``zero-tail`` is a
 listed miss and fails in this run too, so the command will exit with 1.
