@@ -14,9 +14,8 @@ metal-only fix takes its spare cells.
 
 Figures that only a flow run can give (insertion delay, slack, IR drop, cell
 count) are kept in the run records, see ``runs/README.rst``. The figures
-below are those of release 1.1, signed off by one clean ``make signoff``
-(run ``clean-03``), which rebuilt ``slice-18`` and ``top-23`` to the last
-digit.
+below are those of release 1.2, signed off by one clean ``make signoff``
+(run ``clean-09``), unless a figure names another run.
 
 Deliverables
 ------------
@@ -201,29 +200,30 @@ earliest and latest clock paths, which are not the figure to balance to.
      - TT
      - FF
    * - ``uac``, spine registers
-     - 489.4 ps
-     - 380.9 ps
-     - 322.4 ps
+     - 498.8 ps
+     - 391.0 ps
+     - 332.8 ps
    * - ``uac``, partitions' registers
-     - 485.5 ps
-     - 390.8 ps
-     - 340.9 ps
+     - 491.9 ps
+     - 395.9 ps
+     - 345.1 ps
    * - ``uac_slice``, from its own ``clk`` pin
-     - 191.0 ps
-     - 153.5 ps
-     - 133.6 ps
+     - 187.7 ps
+     - 150.5 ps
+     - 130.7 ps
 
-The figures are from the routed databases of runs ``top-23`` and
-``slice-18`` with the flow's extraction (``make top-clock-report
-TOP_CLOCK_STAGE=6_final``). The sign-off command reports the top's mean at
+The figures are from the routed databases of release 1.2 (run
+``clean-09``) with the flow's extraction (``make top-clock-report
+TOP_CLOCK_STAGE=6_final``, and the partition's views). The sign-off command reports the top's mean at
 the same registers, counted from a port behind the SDC's driving cell, and
 the partition's own mean from behind the same driving cell.
 
-Registers on port paths sit -10.6 to +20.7 ps from the mean at SS, -7.8 to
-+15.9 ps at TT and -7.2 to +12.9 ps at FF (``top-23``), inside the plan's
+Registers on port paths sit -14.4 to +27.9 ps from the mean at SS, -10.7 to
++22.3 ps at TT and -8.6 to +18.6 ps at FF (``clean-09``), inside the plan's
 30 ps. A clock balance step after routing adds a tree buffer to any branch
 that routing left early (three south branches in ``top-21``, none in
-``top-23``). The mean arrival meets the plan's budget of 550 ps at SS.
+``top-23`` and ``clean-09``). The mean arrival meets the plan's budget of
+550 ps at SS.
 
 Reset
 -----
@@ -351,9 +351,10 @@ the five skid-control flops in a module of its own, since a registered ready
 loses or repeats beats. This path has the narrowest window of the block. Its
 650 ps of input delay count from the register at the mean clock arrival, and
 the gate's enable is checked at the gate's clock pin, one gate and one leaf
-ahead of the bank. In runs ``top-23`` and ``clean-03`` it meets setup at
-SS with 35.4 ps to spare (into ``skid_write``) and hold at every corner, so
-the MAC may give ``out_ready`` as late as the 650 ps of the port budget.
+ahead of the bank. In release 1.2 (run ``clean-09``) it meets setup at SS
+with 29.8 ps to spare (into the enable of the bank's clock gate; 35.4 ps
+into ``skid_write`` in release 1.1) and hold at every corner, so the MAC may
+give ``out_ready`` as late as the 650 ps of the port budget.
 
 The MAC must also keep ``out_ready`` high often enough for the SMP rings to
 drain. At the line rate with B = 384 a slice starts a group every 1,046
@@ -533,13 +534,14 @@ Counts and cost
      - 760
      - 792.3 um2
 
-In the partition the spares come to about 1.4% of the 54,095 cells of the
-routed partition of release 1.1, 1.1% of its 7,846.1 um2 of cell area and
+In the partition the spares come to about 1.4% of the 55,178 cells of the
+routed partition of release 1.2, 1.0% of its 7,953 um2 of cell area and
 0.4% of its core. The outline, the pins and every limit stay as they are.
-At the top they come to about 5.6% of the 20,412 cells of the routed spine
-of release 1.1 and 4.2% of its 3,003.6 um2 of cell area. Each of the
-partition's four chains grows by 20 flops, to 2,200 (run ``slice-19``),
-and each of the spine's by about 30, to 921 or 922 (trial ``top-24``).
+At the top they come to about 5.1% of the 22,526 cells of the routed spine
+of release 1.2 and 3.8% of its 3,292.7 um2 of cell area. Each of the
+partition's four chains grows by 20 flops, from 2,181 in release 1.1 to
+2,200, and each of the spine's by about 30, from 891 to 893 to 921 or 922
+(runs ``slice-19`` and ``top-24``, and release 1.2).
 
 Where they are
 ~~~~~~~~~~~~~~
@@ -641,7 +643,8 @@ need not be one that the mode uses. The tables below split the margins by
 class of path, so the chip team can see what each mode really leaves. The
 functional classes are true in the functional mode and the scan links in
 shift. We also give the scan links as the functional mode times them,
-because the worst path of the partition in that mode is one of them.
+because the worst path of a level in that mode can be one of them (the
+partition's in release 1.1, the top's in release 1.2).
 
 The classes are found by endpoint and start point. A register is any flop
 or clock gate of the level (a clock gate's enable counts as a register
@@ -658,12 +661,12 @@ output at either level.
 folders, with the full path of every figure beside them. It times setup at
 SS and hold at FF in both modes as sign-off does, on the same database,
 parasitics, libraries and SDC, and fails unless its worst slack of each
-mode and corner equals sign-off's and falls in one of the classes. The figures below are those of
-release 1.1 (run ``clean-03``), and the target gives release 1.2's from its
-own sign-off run. Register names are given without the
-synthesis suffix.
+mode and corner equals sign-off's and falls in one of the classes. The
+figures below are those of release 1.2 (run ``clean-09``), and
+``scripts/timing_class_tables.py`` writes the two tables from its reports.
+Register names are given without the synthesis suffix.
 
-.. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-03``
+.. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-09``
    :header-rows: 1
 
    * - Class
@@ -674,77 +677,79 @@ synthesis suffix.
      - Worst hold path
    * - Register to register
      - func
-     - +38.97
-     - ``u_backend/u_return/read_pointer[0]`` to the enable of ``clock_gate_170``
-     - +7.35
-     - ``u_rot_mem/read_data[31]`` to ``u_frontend/u_rotator/g_half[0].g_word[1].stored[31]``
+     - +29.40
+     - ``u_backend/u_estimates/read_select[0]`` to ``u_backend/u_allocator/g_half[1].reach_held[5]``
+     - +6.29
+     - ``u_frontend/u_estimator/estimate_power[20]`` to ``u_backend/u_estimates/g_buffer[2].g_prb[5].power_held[20]``
    * - Input to register
      - func
-     - +34.30
-     - ``bc_data[95]`` to ``u_frontend/u_ingress/in_data[95]``
-     - +3.71
-     - ``bc_data[119]`` to ``u_frontend/u_ingress/in_data[119]``
+     - +33.66
+     - ``bc_data[55]`` to ``u_frontend/u_ingress/in_data[55]``
+     - +2.02
+     - ``bc_data[14]`` to ``u_frontend/u_ingress/in_data[14]``
    * - Register to output
      - func
-     - +53.29
-     - ``u_backend/u_return/ret_data[41]`` to ``ret_data[41]``
-     - +43.27
+     - +52.45
+     - ``u_backend/u_return/ret_data[4]`` to ``ret_data[4]``
+     - +49.94
      - ``u_backend/u_return/ret_last`` to ``ret_last``
    * - Into the SRAMs
      - func
-     - +280.83
-     - ``u_backend/u_section/sample_address[1]`` to ``u_smp_mem/u_macro/addr_in[1]``
-     - +27.05
-     - ``u_frontend/u_config/write_data[37]`` to ``u_prm_mem/u_macro/wd_in[37]``
+     - +316.99
+     - ``u_frontend/u_ring_writer/smp_write_address[5]`` to ``u_smp_mem/u_macro/addr_in[5]``
+     - +29.03
+     - ``u_frontend/u_config/write_data[9]`` to ``u_prm_mem/u_macro/wd_in[9]``
    * - Out of the SRAMs
      - func
-     - +601.68
-     - ``u_smp_mem/u_macro/rd_out[56]`` to ``u_smp_mem/read_data[56]``
-     - +194.33
-     - ``u_prm_mem/u_macro/rd_out[1]`` to ``u_prm_mem/read_data[1]``
+     - +609.04
+     - ``u_prm_mem/u_macro/rd_out[83]`` to ``u_prm_mem/read_data[83]``
+     - +196.30
+     - ``u_prm_mem/u_macro/rd_out[4]`` to ``u_prm_mem/read_data[4]``
    * - Scan link, flop to flop
      - shift
-     - +9,643.28
-     - ``u_frontend/u_ring_writer/smp_write_data[114]`` to ``smp_write_data[115]``
-     - +7.26
-     - ``u_frontend/u_rotator/g_lane[0].u_lane/result_im[15]`` to ``g_lane[1].u_lane/result_im[13]``
+     - +9,630.91
+     - ``u_frontend/u_ring_writer/smp_write_data[12]`` to ``u_frontend/u_config/eaxc_base[5]``
+     - +7.09
+     - ``u_smp_mem/read_data[32]`` to ``u_frontend/u_parser/decide_p0[1]``
    * - Scan link from ``scan_in``
      - shift
-     - +5,254.07
-     - ``scan_in[2]`` to ``u_backend/u_packer/chunk[65]``
-     - +5.61
-     - ``scan_in[0]`` to ``u_backend/u_estimates/g_buffer[1].g_prb[2].power_held[9]``
+     - +5,299.38
+     - ``scan_in[2]`` to ``u_frontend/u_ingress/in_data[47]``
+     - +8.43
+     - ``scan_in[0]`` to ``u_backend/u_quantizer/field[18]``
    * - Scan link to ``scan_out``
      - shift
-     - +5,264.52
-     - ``u_frontend/u_ingress/in_data[99]`` to ``scan_out[1]``
-     - +47.87
-     - ``u_backend/u_return/ret_data[8]`` to ``scan_out[3]``
+     - +5,284.63
+     - ``u_frontend/u_ingress/in_data[41]`` to ``scan_out[1]``
+     - +46.67
+     - ``u_backend/u_return/ret_data[20]`` to ``scan_out[2]``
    * - Scan link, flop to flop
      - func, not used
-     - +643.28
+     - +630.91
      - as in shift
-     - +7.26
+     - +7.09
      - as in shift
    * - Scan link from ``scan_in``
      - func, not used
-     - +4.07
+     - +49.38
      - as in shift
-     - +5.61
+     - +8.43
      - as in shift
    * - Scan link to ``scan_out``
      - func, not used
-     - +14.52
+     - +34.63
      - as in shift
-     - +47.87
+     - +46.67
      - as in shift
 
-Sign-off's worst setup of the partition, +4.07 ps in the functional mode, is
-therefore the scan link from ``scan_in[2]``, and the worst path that the
-functional mode uses has +34.30 ps. Its worst hold, +3.71 ps on
-``bc_data[119]``, is a functional path and the same in both modes.
+Sign-off's worst setup of the partition, +29.40 ps in the functional mode,
+is a functional path from register to register, from the estimates' read
+select into the allocator. The scan link from ``scan_in[2]``, the worst path
+of release 1.1 with +4.07 ps as the functional mode timed it, now has
++49.38 ps there. The worst hold, +2.02 ps on ``bc_data[14]`` into the
+ingress register, is a functional path and the same in both modes.
 
-.. list-table:: ``uac``, setup at SS and hold at FF (ps), run ``clean-03``
+.. list-table:: ``uac``, setup at SS and hold at FF (ps), run ``clean-09``
    :header-rows: 1
 
    * - Class
@@ -755,75 +760,79 @@ functional mode uses has +34.30 ps. Its worst hold, +3.71 ps on
      - Worst hold path
    * - Register to register
      - func
-     - +83.18
-     - ``u_return1/merge_valid`` to the enable of ``u_merge/g_lane[0].g_entry[1].u_gate``
-     - +12.85
-     - ``u_merge/lane_data[7]`` to ``u_egress/g_skid[1].data[7]``
+     - +89.54
+     - ``u_merge/read_pointer[0][5]`` to ``u_merge/lane_data[116]``
+     - +1.89
+     - ``u_trunk/beat_data[89]`` to ``u_tap1/bc_data[89]``
    * - Input to register
      - func
-     - +35.43
-     - ``out_ready`` to ``u_egress/skid_write``
-     - +9.76
-     - ``in_data[115]`` to ``u_ingress/beat_data[115]``
+     - +29.77
+     - ``out_ready`` to the enable of ``u_egress/u_bank_gate``
+     - +10.93
+     - ``in_data[96]`` to ``u_ingress/beat_data[96]``
    * - Register to output
      - func
-     - +70.98
-     - ``u_egress/out_data[15]`` to ``out_data[15]``
-     - +52.86
-     - ``u_egress/out_data[114]`` to ``out_data[114]``
+     - +68.58
+     - ``u_egress/out_data[27]`` to ``out_data[27]``
+     - +59.78
+     - ``u_egress/out_data[113]`` to ``out_data[113]``
    * - Into the partitions
      - func
-     - +360.36
-     - ``u_reset/slice_rst_n`` to ``u_slice0/rst_n``
-     - +34.21
-     - ``u_tap0/bc_valid_even`` to ``u_slice0/bc_valid``
+     - +353.46
+     - ``u_return1/slice_credit`` to ``u_slice1/ret_credit``
+     - +47.60
+     - ``u_tap0/bc_data[64]`` to ``u_slice1/bc_data[64]``
    * - Out of the partitions
      - func
-     - +311.94
-     - ``u_slice0/ret_data[56]`` to ``u_return0/merge_data[56]``
-     - +46.95
-     - ``u_slice6/ret_last`` to ``u_return6/merge_last``
+     - +309.74
+     - ``u_slice0/ret_data[13]`` to ``u_return0/merge_data[13]``
+     - +47.39
+     - ``u_slice7/ret_last`` to ``u_return7/merge_last``
    * - Scan link, flop to flop
      - shift
-     - +9,075.89
-     - ``u_scan_south/slice_scan_in[30]`` to ``u_tap3/u_scan/slice_scan_in[6]``
-     - +7.15
-     - ``u_tap0/u_scan/pin_scan_out[2]`` to ``u_scan_south/pin_scan_out[2]``
+     - +9,026.92
+     - ``u_scan_south/slice_scan_in[25]`` to ``u_tap3/u_scan/slice_scan_in[1]``
+     - +4.39
+     - ``u_merge/receiving[0]`` to ``u_merge/older[0][23]``
    * - Scan link from ``scan_in``
      - shift
-     - +5,635.33
-     - ``scan_in[32]`` to ``u_ingress/beat_data[0]``
-     - +8.01
-     - ``scan_in[13]`` to ``u_scan_south/slice_scan_in[13]``
+     - +5,644.47
+     - ``scan_in[20]`` to ``u_scan_south/slice_scan_in[20]``
+     - +11.86
+     - ``scan_in[29]`` to ``u_scan_south/slice_scan_in[29]``
    * - Scan link to ``scan_out``
      - shift
-     - +5,770.92
-     - ``u_ingress/beat_data[55]`` to ``scan_out[33]``
-     - +62.25
-     - ``u_scan_south/pin_scan_out[29]`` to ``scan_out[29]``
+     - +5,778.25
+     - ``u_ingress/beat_data[48]`` to ``scan_out[33]``
+     - +54.51
+     - ``u_scan_south/pin_scan_out[27]`` to ``scan_out[27]``
    * - Scan link, flop to flop
      - func, not used
-     - +75.89
+     - +26.92
      - as in shift
-     - +7.15
+     - +4.39
      - as in shift
    * - Scan link from ``scan_in``
      - func, not used
-     - +135.33
+     - +144.47
      - as in shift
-     - +8.01
+     - +11.86
      - as in shift
    * - Scan link to ``scan_out``
      - func, not used
-     - +270.92
+     - +278.25
      - as in shift
-     - +62.25
+     - +54.51
      - as in shift
 
-At the top the worst setup, +35.43 ps on ``out_ready``, is functional, and
-the worst hold, +7.15 ps, is a scan station's link at the south pins, the
-same in both modes. The paths that cross between the levels are covered by
-flat timing, whose figures are in the run records.
+At the top the worst setup of the functional mode, +26.92 ps, is a scan
+link between two scan stations (``u_scan_south`` to ``u_tap3/u_scan``),
+which that mode times but does not use; the worst path that the mode uses
+is ``out_ready`` into the enable of the egress bank's clock gate, with
++29.77 ps. The worst hold, +1.89 ps, is the broadcast link from the trunk
+station into tap 1, a path from register to register whose capture branch
+is gated, and the same in both modes. The paths that cross between the
+levels are covered by flat timing, whose figures are in the run records.
 
 The timer does not block the scan input of a scan flop while ``scan_en``
 is at 0. The kit's ``SDFHx1`` gives SI one setup and one hold check with
@@ -853,9 +862,10 @@ Known limits
   keeps every present PRB above width 0 (``tests/zero_tail``).
 * Release 1.0 (``clean-02``, stock partition tree) has a mean clock
   arrival of 637.9 ps at SS, 614.2 ps at SS in its views, against the
-  plan's 550 ps. Release 1.1 (``clean-03``) meets it with 489.4 ps.
-* The partitions' registers run 18.5 ps behind the spine's at FF and 9.9 ps
-  at TT, and 3.9 ps ahead at SS, because their own trees slow down less
+  plan's 550 ps. Release 1.1 (``clean-03``) meets it with 489.4 ps, and
+  release 1.2 (``clean-09``) with 498.8 ps.
+* The partitions' registers run 12.3 ps behind the spine's at FF and 4.9 ps
+  at TT, and 6.9 ps ahead at SS (release 1.2), because their own trees slow down less
   from FF to SS than the spine's chains. Flat timing covers the buses across
   that offset.
 * The SRAM has a typical view only. Every slack through it is an estimate,
@@ -869,4 +879,4 @@ Known limits
   and hold in shift is left to static timing because the chains have no
   lockup latches.
 * The chain lengths were measured on placed databases. The scan shift test
-  passes on the routed ones of ``slice-18`` and ``top-23``.
+  passes on the routed ones of release 1.2 (``clean-09``).
