@@ -66,7 +66,8 @@ was widened to 60.48 um.
 
 A partition's ``bc_*`` pins lie 63.6 to 90.7 um above its lower edge, its
 ``ret_*`` pins 123.2 to 129.4 um, ``ret_credit`` at 129.5 um, ``rst_n`` at
-103.7 um and its scan pins between 8.1 and 134.8 um (run ``clean-07``; the
+103.7 um and its scan pins between 8.1 and 134.8 um (release 1.2, runs
+``clean-07`` and ``clean-09``, whose LEFs are equal; the
 pin placer follows the netlist, and release 1.1 had 52.1 to 88.0 um,
 123.2 to 132.5 um, 132.6 um and 3.3 to 134.8 um). Both copies of a pair
 share these heights, since ``MY`` mirrors only in x.

@@ -278,8 +278,9 @@ so that a late fix can be made in metal only, and proves every equivalence
 point. Nothing else changes. The plan for it was read against the
 requirements and the flow and records of release 1.1, and five cases were
 found, all in the spare cells. Runs ``slice-19`` and ``top-24`` judged the
-clusters at global route, and ``clean-06`` routed both levels with them.
-The release's own ``make signoff`` is still to run.
+clusters at global route, ``clean-06`` routed both levels with them, and
+the release run ``clean-09`` (``make signoff`` at ``e60c354``) built and
+signed off both levels with them and ran every own check below.
 
 .. list-table::
    :header-rows: 1
@@ -300,7 +301,8 @@ The release's own ``make signoff`` is still to run.
        the kit's LEFs. The script stops with the missing name if a master is
        not in the loaded libraries.
      - CI through the partition's placement with the clusters in (``.ci/run``
-       on ``612d2c0``), ``top-24`` and ``clean-06`` for the top
+       on ``612d2c0`` and ``e60c354``), and both levels built in full in
+       ``clean-09``
    * - E2
      - Spare flops of a plain type (``DFFHQNx1``) fail the full-scan item of
        the floorplan check at both levels, which takes every flop to be a
@@ -313,9 +315,9 @@ The release's own ``make signoff`` is still to run.
        the top's spare flops only on the top's own chains.
      - Floorplan check and scan shift of the placed partition's four chains
        in CI, and the ``chains`` item of the spare check
-       (``scripts/check_spares.py``) on the routed levels of ``clean-06``.
-       The scan shift through all 36 routed chains runs in the release's
-       ``make signoff``, which has not run yet
+       (``scripts/check_spares.py``) on the routed levels of ``clean-06``
+       and ``clean-09``, and the scan shift through all 36 routed chains in
+       ``clean-09`` (38 checks passed)
    * - E3
      - An ECO flop hung by hand on the nearest leaf net lands on a gated leaf
        about half the time, since the partition has 428 gate copies against
@@ -326,8 +328,8 @@ The release's own ``make signoff`` is still to run.
        tree builder puts them on ungated leaves, and an ECO never moves a
        flop's clock.
      - The ``clock`` item of the spare check, every spare flop on an
-       ungated leaf, on the routed databases of ``clean-06`` (80 flops in the
-       partition, 120 at the top)
+       ungated leaf, on the routed databases of ``clean-06`` and ``clean-09``
+       (80 flops in the partition, 120 at the top)
    * - E4
      - The planned counts did not meet the plan's own distances. One cluster
        on the spine axis leaves the ends of the merge strip about 126 um
@@ -341,8 +343,8 @@ The release's own ``make signoff`` is still to run.
        station's group, and the distance measured over the rows that hold
        design cells. The partition has 40 clusters and the top 60.
      - The ``distance`` item of the spare check on both routed levels of
-       ``clean-06`` (23.3 um in the partition against 25, 35.4 um at the top
-       against 40), which fails on a database with a cluster removed
+       ``clean-06`` and ``clean-09`` (23.3 um in the partition against 25,
+       35.4 and 35.5 um at the top against 40), which fails on a database with a cluster removed
        (``tests/spares``, in CI)
    * - E5
      - A metal-only ECO cannot close hold or slew the way the flow does,
@@ -354,7 +356,7 @@ The release's own ``make signoff`` is still to run.
        ``BUFx4``, and a metal-only ECO closes hold and slew with spare cells
        and wiring alone.
      - The ``clusters`` item of the spare check (both hold cells in every
-       cluster) on both routed levels. The metal-only ECO of the next
+       cluster) on both routed levels of ``clean-09``. The metal-only ECO of the next
        release, whose sign-off checks the base layers through its
        ``[frozen]`` table with ``base_layers``, will cover the rest. That
        ECO belongs to the next release and has not been run

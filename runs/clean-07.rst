@@ -115,7 +115,7 @@ the scan shift ran on the same pair.
        ``--record`` whose figures differ from ``runs/signoff.csv``
    * - Partition setup at SS / TT / FF (sign-off)
      - +4.1 / +76.7 / +112.6 ps
-     - +29.4 / +93.1 / +123.5 ps
+     - +29.4 / +94.9 / +123.5 ps
    * - Partition hold at SS / TT / FF (sign-off)
      - +24.7 / +14.5 / +3.7 ps
      - +24.3 / +14.3 / +2.0 ps (``bc_data[14]`` into ``in_data[14]``)

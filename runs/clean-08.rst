@@ -1,11 +1,14 @@
-clean-08: release run of 1.2 at 0b48b58, in progress when recorded
-==================================================================
+clean-08: release run of 1.2 at 0b48b58, ended in its own checks
+================================================================
 
-``make signoff`` started at 14:39 UTC in a fresh clone of ``0b48b58``
-(``/work/rel12e``) with an empty build folder, at 8 flow threads and 8
-sign-off jobs. This record was written while the top's sign-off was still
-running, so it is no release record: the command's exit status, the top's
-verdict and the own checks after it are not known here.
+``make signoff`` started at 14:39 UTC in a fresh clone of ``0b48b58`` with
+an empty build folder, at 8 flow threads and 8 sign-off jobs. It was ended
+with every other process of the machine soon after 18:18 UTC, in its own
+checks: the bump pattern, flat timing, floorplan, spare, SLVT and IR checks
+and the spares' bad-input test had passed, the scan shift had not finished,
+and bus layers and the checks after it had not started. Its exit status is
+therefore not known, and it is no release record. ``clean-09`` repeated it
+at ``e60c354`` and is release 1.2.
 
 What had finished:
 
@@ -20,7 +23,7 @@ What had finished:
   of ``clean-07`` (``build/dev/c07top``).
 * ``SIGNOFF PASS uac_slice: 28 passed`` at 17:29, with ``--record`` and
   ``lock`` compared; ``rtl`` passed with no note that a point rests on
-  simulation. Setup +29.4 / +93.1 / +123.5 ps and hold +24.3 / +14.3 /
+  simulation. Setup +29.4 / +94.9 / +123.5 ps and hold +24.3 / +14.3 /
   +2.0 ps at SS / TT / FF, power 33.5 mW: the figures of ``clean-07``'s
   partition.
 * Flat timing: ``FLAT PASS``, setup +26.92 / +106.27 / +142.74 ps and hold
@@ -29,15 +32,12 @@ What had finished:
   times as that copy's did.
 
 The top's sign-off started at 17:32 and ended at 18:19 with
-``SIGNOFF PASS uac: 29 passed``; the own checks after it were still running when this record
-was written. On the copy it passed every check but
-``levels`` and ``record``, which failed only because that run had no
-``--record`` (run record ``clean-07``). The own check ``zero-tail`` is a
-listed miss and fails in this run too, so the command will exit with 1.
+``SIGNOFF PASS uac: 29 passed``. On the copy of ``clean-07`` it had passed
+every check but ``levels`` and ``record``, which failed only because that
+run had no ``--record`` (run record ``clean-07``).
 
-Margins by path class of this run's partition (``make timing-classes``'s script on its
-sign-off folder, functional mode; the integration notes still give release
-1.1's)::
+Margins by path class of this run's partition (``make timing-classes``'s
+script on its sign-off folder, functional mode)::
 
   mode func
     class                     setup SS    hold FF

@@ -53,3 +53,7 @@ clean-06,2026-12-25,bbfb5bf,uac_slice,final,17.0,0.0,4.5,0,,55150,7934
 clean-06,2026-12-25,bbfb5bf,uac,route,0.9,,-4.4,0,,21838,3176
 clean-07,2026-12-25,6588c20,uac_slice,final,29.4,0.0,2.0,0,0,55178,7953
 clean-07,2026-12-25,6588c20,uac,final,26.9,0.0,1.9,0,0,22526,
+clean-08,2026-12-25,0b48b58,uac_slice,final,29.4,0.0,2.0,0,0,55178,7953
+clean-08,2026-12-25,0b48b58,uac,final,26.9,0.0,1.9,0,0,22526,3293
+clean-09,2026-12-25,e60c354,uac_slice,final,29.4,0.0,2.0,0,0,55178,7953
+clean-09,2026-12-25,e60c354,uac,final,26.9,0.0,1.9,0,0,22526,3293
