@@ -41,6 +41,15 @@ help:
 	@echo "make slice-report        uac_slice timing, clock tree and cells at SLICE_STAGE (4_cts, 5_1_grt)"
 	@echo "make slice-congestion    uac_slice congestion picture of the global route"
 	@echo "make slice-gate-trial    uac_slice clock tree trial at placement (SLICE_GATE_MODE stock, keep, hookup, query)"
+	@echo "make eco-rtl             release 1.3: the section builder's patch applied to a copy of the RTL"
+	@echo "make slice-eco-synth     release 1.3: uac_slice synthesis of the patched RTL (the equivalence reference)"
+	@echo "make slice-section-eco   release 1.3: the fix in metal only on release 1.2's routed uac_slice"
+	@echo "make slice-eco-views     release 1.3: uac_slice views of the fixed partition"
+	@echo "make top-eco-views       release 1.3: release 1.2's routed top with the fixed partition, and its views"
+	@echo "make flat-eco            release 1.3: flat timing of both fixed levels"
+	@echo "make signoff             release 1.3 from a clean checkout, its sign-off and the own checks"
+	@echo "make signoff-base        release 1.2's sign-off and own checks"
+	@echo "make handoff             release 1.3's hand-off folder (handoff-base: release 1.2's)"
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -299,8 +308,29 @@ slice-report:
 	$(SLICE_CLOSING_ORFS) DONT_USE_CELLS='$(DONT_USE_CELLS)' run RUN_SCRIPT=$(ROOT)/flow/slice/report.tcl \
 	  RUN_LOG_NAME_STEM=report_$(SLICE_STAGE) SLICE_STAGE=$(SLICE_STAGE)
 
+# Release 1.3: the section builder's fix as a patch, applied to a copy, so that rtl/ keeps
+# release 1.2's RTL and make still rebuilds release 1.2 exactly
+ECO_RTL_DIR := build/eco/rtl
+ECO_SECTION := $(ECO_RTL_DIR)/uac_slice_section.sv
+ECO_SLICE_RTL := rtl/common/uac_pkg.sv \
+  $(filter-out rtl/slice/uac_slice_section.sv,$(sort $(wildcard rtl/slice/*.sv))) $(ECO_SECTION)
+
+# The copy is written again on every call and replaced only when its content changes.
+.PHONY: eco-rtl
+eco-rtl:
+	mkdir -p $(ECO_RTL_DIR)
+	patch --quiet -o - rtl/slice/uac_slice_section.sv eco/uac_slice_section.patch >$(ECO_SECTION).new
+	if cmp -s $(ECO_SECTION).new $(ECO_SECTION); then rm $(ECO_SECTION).new; else mv $(ECO_SECTION).new $(ECO_SECTION); fi
+
+# the patched RTL's synthesis, which the ECO's equivalence check compares against
+.PHONY: slice-eco-synth
+slice-eco-synth: eco-rtl
+	$(MAKE) --no-print-directory slice-synth SLICE_VARIANT=eco_synth SLICE_RTL='$(ECO_SLICE_RTL)'
+
+include flow/slice/section_eco.mk
 -include flow/top/top.mk
 include flow/handoff.mk
+include flow/eco.mk
 include flow/pictures.mk
 include flow/timing_classes.mk
 include flow/buses.mk

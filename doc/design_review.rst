@@ -360,3 +360,102 @@ signed off both levels with them and ran every own check below.
        release, whose sign-off checks the base layers through its
        ``[frozen]`` table with ``base_layers``, will cover the rest. That
        ECO belongs to the next release and has not been run
+
+The section builder's fix in metal only
+---------------------------------------
+
+Release 1.3 fixes the section builder's lost ``last`` (``zero-tail``) as an
+ECO on the routed databases of release 1.2, with its spare cells and wiring
+alone. The plan for it was read against the requirements, the section
+builder's RTL, the flow and the own checks, and seven cases were found. Run
+``eco-01`` made the fix on release 1.2's databases of ``clean-09`` and
+judged it with the sign-off command's checks named below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A fix that only sets ``last`` by a count of words would end
+       ``PAYLOAD`` with the last word, although the group's width-0 reads
+       go on after it (``fire`` does not look at ``state``). If the next
+       group's allocation already waits, as it does while ``out_ready`` is
+       low, the result buffer takes its widths, the old group's remaining
+       reads use them, and the next section repeats samples.
+     - high
+     - ``PAYLOAD`` ends on release 1.2's last word or, once every read is
+       done, on a count of 0. The ``zero_tail`` case gains a group with the
+       fault followed at once on its tag by a group whose allocation waits
+       under a held ``out_ready``.
+     - The ``zero_tail`` run of the sign-off bench in ``uac_slice_eco`` and
+       ``uac_eco`` on the patched RTL and on the fixed netlists, and
+       ``tests/zero_tail`` with the early-ending variant
+       (``tests/zero_tail/early_end.patch``), which fails the case
+   * - F2
+     - Holding a word of exactly 64 bits while width-0 reads follow either
+       stops the reads or changes ``fire`` and some 45 register bits, and a
+       cheap test of the reads ahead sees only the PRB being read, so words
+       of groups without the fault would leave later.
+     - medium
+     - A down-count of the payload words (8 bits, since ``result_words``
+       reaches 180), loaded with the allocation and decremented on each
+       emitted word. The borrow into its upper half comes from a flag kept
+       a cycle ahead, so that ``chunk_emit``, which arrives late, passes two
+       spare gates before a flop.
+     - ``eco-01``: the compare points that changed, the spare cells used and
+       the slack of the paths through the fix
+   * - F3
+     - The spare check fails on every spare cell that the ECO takes, so
+       ``make signoff`` could never pass.
+     - high
+     - The check takes the ECO's list of used cells (``eco_spares.txt``).
+       Exactly those may differ from the spare state; every other cell and
+       cluster is checked as before, and the distance to the clusters left
+       whole is reported beside the checked one.
+     - The spare check on the fixed partition in ``eco-01`` and its
+       bad-input test (``tests/spares``), which fails on a taken cell that is
+       not listed
+   * - F4
+     - The top's stages key on the partition's views, so handing the fixed
+       views to the top rebuilds it from synthesis and reroutes it, and
+       ``[frozen]`` then fails, or compares the top with itself.
+     - high
+     - Each ECO level works in a flow variant and a views folder of its own
+       (``eco``, ``views/eco``, ``views_eco``) and reads release 1.2's
+       databases without writing them. The top copies its routed database
+       and merges the fixed partition's GDS.
+     - ``[frozen]`` of ``uac_eco`` against release 1.2's top (no cell added,
+       moved or removed, no layer changed)
+   * - F5
+     - Fixing a miss at the top with the top's own spares contradicts the
+       keeps of its ``[frozen]`` table.
+     - low
+     - A miss at the top or in flat timing is fixed inside the partition's
+       ECO.
+     - Flat timing of the fixed levels (``make flat-eco``)
+   * - F6
+     - Rerouting a tapped net changes every layer that its old wire used,
+       so a net with M5 or M6 segments changes those masks.
+     - low
+     - The layers of every candidate tap were read from release 1.2's
+       layout first. Three bits of ``result_words`` run on M5, so the count
+       loads from ``allocated_words`` on ``allocator_take`` instead, whose
+       nets stay on M1 to M4. The routing step holds every other net as
+       special wiring and fails unless the rerouted nets keep to M1 to M4.
+     - ``[frozen]`` of ``uac_slice_eco`` with the layers from V4 up
+   * - F7
+     - The own tests that build the RTL read the base design file and
+       silence duplicate modules, so a patched copy listed beside the frozen
+       file would be dropped without an error.
+     - low
+     - Design files of the ECO's own (``designs/uac_slice_eco.json``,
+       ``designs/uac_eco.json``) list the patched copy in place of the
+       frozen file, and the tests take a design file and fail on a module
+       defined twice.
+     - ``tests/zero_tail``, failing on ``designs/uac.json`` and passing on
+       ``designs/uac_eco.json``

@@ -849,17 +849,11 @@ because both hold it by case analysis.
 Known limits
 ------------
 
-* A slice stops when a group's payload ends exactly on a 64-bit word
-  boundary and the group's last present PRB codes at width 0 in all four
-  components. The payload has 24 bits for each bit of width, so this happens
-  when the group's widths add up to a multiple of 8, as with floors of 0 and
-  a budget of 8, 16 or 24 on a full group whose upper PRBs carry no energy.
-  The slice sends the header, the side words and every payload word, but
-  ``out_last`` never comes, so its lane stays inside the section and the
-  slice sends no further DATA, LOST or STATUS section. The other slices go on
-  using the other lane. A reset clears it. Until the fix, the DU must keep
-  the width floor of at least one component of every PRB at 1 or more, which
-  keeps every present PRB above width 0 (``tests/zero_tail``).
+* In release 1.2 a slice stops when a group's payload ends exactly on a
+  64-bit word boundary and the group's last present PRBs code at width 0,
+  because the last word leaves without ``out_last``. Release 1.3 fixes this
+  in metal only (see the section on the fix above), and needs no setting
+  from the DU.
 * Release 1.0 (``clean-02``, stock partition tree) has a mean clock
   arrival of 637.9 ps at SS, 614.2 ps at SS in its views, against the
   plan's 550 ps. Release 1.1 (``clean-03``) meets it with 489.4 ps, and

@@ -10,7 +10,7 @@ FLAT_INPUTS := $(addprefix $(SLICE_ECO_RESULTS)/6_final,.v .spef) $(addprefix $(
   $(FLAT_SDC) scripts/flat_timing.sh $(sort $(wildcard scripts/flat/*.tcl scripts/flat/*.py))
 FLAT_SETTINGS = $(TOOLS) | $(FLAT_MODES) | $(FLAT_CORNERS)
 
-.PHONY: flat flat-run flat-sessions handoff
+.PHONY: flat flat-run flat-sessions handoff-base
 
 # The stage keeps a run whose sessions all ended, passed or not, so that make handoff can take its
 # reports. make flat then fails on the verdict.
@@ -35,14 +35,14 @@ flat-sessions:
 	    { echo "flat: session $$session did not end, see $(FLAT_DIR)/$$session/session.log"; exit 1; }; \
 	done
 
-# hand-off
-HANDOFF_DIR := build/handoff
+# hand-off of release 1.2 (make handoff gives release 1.3's, flow/eco.mk)
+HANDOFF_DIR := build/handoff_base
 # KLayout's Python module, for the check of the assembled GDS
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # One level after the other, since the top's synthesis reads the partition's views, and flat timing
 # last, on the same databases. Each stage is kept when its inputs are unchanged.
-handoff:
+handoff-base:
 	$(MAKE) --no-print-directory slice-views
 	$(MAKE) --no-print-directory top-views
 	$(MAKE) --no-print-directory flat-run

@@ -8,8 +8,11 @@ TOP_PICTURE_PNG ?= $(PICTURES_DIR)/uac_floorplan.png
 
 # Each prints its legend, ready for a caption.
 .PHONY: slice-floorplan-picture top-floorplan-picture
+# SLICE_PICTURE_USED names an ECO's list of taken spares, which are marked.
+SLICE_PICTURE_USED ?=
 slice-floorplan-picture:
-	openroad -python -threads 1 -exit scripts/slice_picture.py $(SLICE_PICTURE_DB) $(SLICE_PICTURE_PNG)
+	openroad -python -threads 1 -exit scripts/slice_picture.py $(SLICE_PICTURE_DB) $(SLICE_PICTURE_PNG) \
+	  $(if $(SLICE_PICTURE_USED),--used $(SLICE_PICTURE_USED))
 
 # The top takes its SRAM positions from the partition's database, so both must come from the same build.
 top-floorplan-picture:

@@ -890,13 +890,47 @@ def zero_tail_group(stream, rng, budget_value, symbol, base):
                 MAX_RATE)
 
 
+ZERO_TAIL_HELD_TAG = 3
+ZERO_TAIL_HELD_BUDGET = 160
+
+
+def zero_tail_held(timeline):
+    # Group 0 has the fault and group 1 follows it at once in the same SYMBOL, with every PRB
+    # coded. The bench runs the case with out_ready held low from the first beat of group 0's
+    # section, long enough for group 1's allocation to finish and wait. Group 0's 60 payload
+    # words cannot all pass the egress buffers, so its last word leaves only when out_ready
+    # rises, and its 48 reads of width 0 follow. A section that ended on that word would let
+    # group 1's widths into those reads.
+    rng = random.Random(1012)
+    carrier = Carrier(rng, [0, 1], floor_top=0, offset_top=0)
+    carrier.matrix[0] = identity()
+    stream = Stream(ZERO_TAIL_HELD_TAG)
+    full_config(stream, carrier, ZERO_TAIL_HELD_BUDGET, 0x0C60)
+    silent = [(0, 0)] * 4
+
+    def column(prb, subcarrier):
+        if prb < 4:
+            return strong_column(rng, range(4))
+        if prb < 8:
+            return silent
+        return carrier.column(prb, subcarrier)
+
+    stream.send(carrier.symbol(30, 0, 16, column), MAX_RATE)
+    timeline.run([stream])
+    request_status(timeline, [ZERO_TAIL_HELD_TAG], tail=None)
+    timeline.cut(timeline.now + RESET_SETTLE_CYCLES + STATUS_GAP)
+
+
 def case_zero_tail():
     # A slice that never ends a section holds its egress lane until reset, and two such slices
     # would hold both lanes. Each budget of ZERO_TAIL_BUDGETS therefore gets a tag and an epoch
     # of its own, beside a control group of budget 17 on the tag of the epoch before. The reset
-    # comes long enough after the status sections that every section must be seen.
+    # comes long enough after the status sections that every section must be seen. The held
+    # pair goes first, because the bench holds out_ready only once, from the first beat that
+    # the egress offers.
     rng = random.Random(1011)
     timeline = Timeline()
+    zero_tail_held(timeline)
     for epoch, budget_value in enumerate(ZERO_TAIL_BUDGETS):
         tag = ZERO_TAIL_TAGS[epoch]
         control = ZERO_TAIL_TAGS[epoch - 1]

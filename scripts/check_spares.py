@@ -1,4 +1,4 @@
-# Spare clusters of a placed or routed uac_slice or uac: openroad -python -exit scripts/check_spares.py DB
+# Spare clusters of a placed or routed uac_slice or uac: openroad -python -exit scripts/check_spares.py DB [--used FILE]
 import argparse
 import bisect
 import collections
@@ -193,7 +193,61 @@ def cluster_centres(block, clusters):
     return centres
 
 
-def cluster_faults(block, prefix, cells):
+def read_used(path):
+    """Instance names of a used-spares list, and faults of its lines."""
+    names = []
+    faults = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if len(words) > 1:
+                faults.append(f"line {number} holds {len(words)} names")
+            names += words
+    return names, faults
+
+
+def off_chain(net, seen=None):
+    """The first load of net, through buffers, that is neither a scan input nor a port; None if there is none."""
+    seen = seen if seen is not None else set()
+    seen.add(net.getId())
+    for load in loads(net):
+        if isinstance(load, odb.dbBTerm) or load.getMTerm().getName() == "SI":
+            continue
+        name = f"{load.getInst().getName()}/{load.getMTerm().getName()}"
+        if not PASS_THROUGH.match(load.getInst().getMaster().getName()):
+            return name
+        for output in signal_iterms(load.getInst(), "OUTPUT"):
+            if output.getNet() is not None and output.getNet().getId() not in seen:
+                found = off_chain(output.getNet(), seen)
+                if found:
+                    return found
+    return None
+
+
+def spare_state_faults(inst, cell, tie_net, prefix):
+    """Where a spare gate or flop differs from its state as placed: tied inputs, open outputs, dont_touch."""
+    if cell in FLOPS:
+        faults = []
+        if not on_net(inst.findITerm("D"), tie_net):
+            faults.append(f"{inst.getName()} D not on {prefix}_low")
+        output = inst.findITerm("QN")
+        load = off_chain(output.getNet()) if output is not None and output.getNet() is not None else None
+        if load:
+            faults.append(f"{inst.getName()} QN reaches {load} off the scan chain")
+        return faults
+    faults = []
+    if not inst.isDoNotTouch():
+        faults.append(f"{inst.getName()} not dont_touch")
+    for iterm in signal_iterms(inst, "INPUT"):
+        if not on_net(iterm, tie_net):
+            faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not on {prefix}_low")
+    for iterm in signal_iterms(inst, "OUTPUT"):
+        if iterm.getNet() is not None and loads(iterm.getNet()):
+            faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
+    return faults
+
+
+def cluster_faults(block, prefix, cells, used=frozenset()):
     faults = []
     missing = sorted(set(CLUSTER) - set(cells))
     if missing:
@@ -232,25 +286,53 @@ def cluster_faults(block, prefix, cells):
             if not inst.isDoNotTouch():
                 faults.append(f"{inst.getName()} not dont_touch")
             continue
+        # a spare taken by the ECO keeps its master, place and scan enable
+        if inst.getName() not in used:
+            faults += spare_state_faults(inst, cell, tie_net, prefix)
+        else:
+            for iterm in signal_iterms(inst, "INPUT"):
+                if iterm.getNet() is None or not driven(iterm.getNet()):
+                    faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} open")
         if cell in FLOPS:
-            if not on_net(inst.findITerm("D"), tie_net):
-                faults.append(f"{inst.getName()} D not on {prefix}_low")
             enable = inst.findITerm("SE")
             if enable is None or enable.getNet() is None or not from_port(enable.getNet(), "scan_en"):
                 faults.append(f"{inst.getName()} SE not on scan_en")
-            continue
-        if not inst.isDoNotTouch():
-            faults.append(f"{inst.getName()} not dont_touch")
-        for iterm in signal_iterms(inst, "INPUT"):
-            if not on_net(iterm, tie_net):
-                faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} not on {prefix}_low")
-        for iterm in signal_iterms(inst, "OUTPUT"):
-            if iterm.getNet() is not None and loads(iterm.getNet()):
-                faults.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {iterm.getNet().getName()}")
     return faults
 
 
-def check_clusters(report, block, clusters, stray, centres, name_tolerance, spread_limit):
+def check_used(report, block, clusters, used):
+    """The listed spares: each a gate or flop of a cluster and present; returns the clusters they touch."""
+    faults = []
+    touched = set()
+    differing = 0
+    for name in sorted(used):
+        match = SPARE_NAME.match(name)
+        if match is None or match.group(3) not in CLUSTER:
+            faults.append(f"{name} is not a spare cell")
+            continue
+        row, column, cell = match.groups()
+        prefix = f"spare_{row}_{column}"
+        if cell == TIE_CELL:
+            faults.append(f"{name} is the tie cell of {prefix}, which stays as placed")
+            continue
+        if prefix in clusters:
+            touched.add(prefix)
+        inst = clusters.get(prefix, {}).get(cell)
+        if inst is None:
+            faults.append(f"{name} is missing")
+            continue
+        if spare_state_faults(inst, cell, block.findNet(f"{prefix}_low"), prefix):
+            differing += 1
+    names = f" ({', '.join(sorted(touched))})" if 0 < len(touched) <= 6 else ""
+    detail = (f"{plural(len(used), 'cell')} listed in {plural(len(touched), 'cluster')}{names}, {differing} of them "
+              f"differ from the spare state")
+    if faults:
+        detail = f"{plural(len(faults), 'fault')}, first: {'; '.join(faults[:4])}; {detail}"
+    report.item("used", not faults, detail)
+    return touched
+
+
+def check_clusters(report, block, clusters, stray, centres, name_tolerance, spread_limit, used=frozenset()):
     if not clusters and not stray:
         report.item("clusters", False, "no clusters (no instance named spare_*)")
         return
@@ -259,7 +341,7 @@ def check_clusters(report, block, clusters, stray, centres, name_tolerance, spre
     worst_spread = (0.0, None)
     dbu = block.getDbUnitsPerMicron()
     for prefix, cells in sorted(clusters.items()):
-        faults += cluster_faults(block, prefix, cells)
+        faults += cluster_faults(block, prefix, cells, used)
         x, y = centres[prefix]
         row, column = (int(value) for value in prefix.split("_")[1:3])
         offset = math.hypot(x - column, y - row)
@@ -392,7 +474,22 @@ def describe_empty(segments, empty, dbu, band_rows=4, shown=4):
     return "; ".join(texts)
 
 
-def check_distance(report, block, clusters, centres, radius):
+def farthest_rows(segments, occupied, centres, radius, dbu):
+    """The farthest row point from its nearest centre as (distance, x, y, name), and the rows beyond radius."""
+    worst = (-1.0, None, None, None)
+    beyond = []
+    for index in sorted(occupied):
+        y_low, y_high, x_low, x_high = segments[index]
+        y = (y_low + y_high) / 2 / dbu
+        distance, x, name = farthest_point(y, x_low / dbu, x_high / dbu, centres)
+        if distance > worst[0]:
+            worst = (distance, x, y, name)
+        if distance > radius:
+            beyond.append(index)
+    return worst, beyond
+
+
+def check_distance(report, block, clusters, centres, radius, touched=None):
     dbu = block.getDbUnitsPerMicron()
     segments = row_segments(block)
     if not segments:
@@ -413,16 +510,7 @@ def check_distance(report, block, clusters, centres, radius):
                     f"is within {radius:g} um of one")
         return
 
-    worst = (-1.0, None, None, None)
-    beyond = []
-    for index in sorted(occupied):
-        y_low, y_high, x_low, x_high = segments[index]
-        y = (y_low + y_high) / 2 / dbu
-        distance, x, name = farthest_point(y, x_low / dbu, x_high / dbu, centres)
-        if distance > worst[0]:
-            worst = (distance, x, y, name)
-        if distance > radius:
-            beyond.append(index)
+    worst, beyond = farthest_rows(segments, occupied, centres, radius, dbu)
     distance, x, y, name = worst
     detail = (f"{len(occupied)} rows with design cells, farthest point ({x:.2f}, {y:.2f}) um is "
               f"{distance:.2f} um from {name}, limit {radius:g} um")
@@ -430,6 +518,18 @@ def check_distance(report, block, clusters, centres, radius):
         where = describe_runs(runs(segments, beyond), dbu)
         detail = f"{plural(len(beyond), 'row')} reach beyond {radius:g} um ({where}); {detail}"
     report.item("distance", not beyond, detail)
+
+    # What a later ECO would still find whole is reported, and not held to the limit.
+    if touched is not None:
+        untouched = {name: point for name, point in centres.items() if name not in touched}
+        if not untouched:
+            report.note("distance with untouched clusters", "every cluster is touched")
+            return
+        worst, beyond = farthest_rows(segments, occupied, untouched, radius, dbu)
+        distance, x, y, name = worst
+        report.note("distance with untouched clusters",
+                    f"{len(untouched)} of {len(centres)} clusters, farthest point ({x:.2f}, {y:.2f}) um is "
+                    f"{distance:.2f} um from {name}, {plural(len(beyond), 'row')} beyond {radius:g} um")
 
 
 def has_clock_tree(clock):
@@ -541,8 +641,8 @@ def check_chains(report, block, clusters):
     report.item("chains", not faults, detail)
 
 
-def run(block, radius=None, name_tolerance=None, report=None):
-    """All items on one block; returns the report."""
+def run(block, radius=None, name_tolerance=None, report=None, used=None):
+    """All items on one block; returns the report. used names the spare cells an ECO took, if any."""
     report = report or Report()
     name = block.getName()
     if radius is None:
@@ -552,10 +652,18 @@ def run(block, radius=None, name_tolerance=None, report=None):
         return report
     clusters, stray = find_clusters(block)
     centres = cluster_centres(block, clusters)
+    touched = None
+    if used is not None:
+        used = frozenset(used)
+        try:
+            touched = check_used(report, block, clusters, used)
+        except Exception as exception:
+            report.item("used", False, f"the check crashed ({type(exception).__name__}: {exception})")
+            touched = set(centres)
     checks = [
         ("clusters", lambda: check_clusters(report, block, clusters, stray, centres,
-                                            name_tolerance or NAME_SHARE * radius, radius / 2)),
-        ("distance", lambda: check_distance(report, block, clusters, centres, radius)),
+                                            name_tolerance or NAME_SHARE * radius, radius / 2, used or frozenset())),
+        ("distance", lambda: check_distance(report, block, clusters, centres, radius, touched)),
         ("clock", lambda: check_clock(report, block, clusters)),
         ("chains", lambda: check_chains(report, block, clusters)),
     ]
@@ -573,8 +681,20 @@ def main():
     parser.add_argument("--radius", type=float, help="distance limit in um (default 25 for uac_slice, 40 for uac)")
     parser.add_argument("--name-tolerance", type=float, default=None,
                         help="largest distance in um between a cluster's centre and the row and column of its name")
+    parser.add_argument("--used", metavar="FILE",
+                        help="the spare cells an ECO took, one instance name a line; exactly these may differ "
+                        "from the spare state, and the distance counts only clusters with none of them")
     args = parser.parse_args()
     report = Report()
+
+    used = None
+    if args.used is not None:
+        try:
+            used, faults = read_used(args.used)
+        except (OSError, ValueError) as exception:
+            used, faults = [], [f"{args.used} can't be read ({getattr(exception, 'strerror', None) or exception})"]
+        if faults:
+            report.item("used list", False, f"{plural(len(faults), 'fault')}, first: {'; '.join(faults[:4])}")
 
     try:
         db, block, error = read(args.database)
@@ -584,7 +704,7 @@ def main():
         report.item("database", False, error)
         report.finish()
     report.item("database", True, f"{block.getName()} from {args.database}")
-    run(block, args.radius, args.name_tolerance, report)
+    run(block, args.radius, args.name_tolerance, report, used)
     report.finish()
 
 

@@ -52,8 +52,17 @@ step model-cases python3 model/gen_cases.py --check
 step spine-latency bash tests/latency/run.sh
 step four-state bash tests/four_state/run.sh
 
-# function at both levels, beside the flow: 3 + 3 + 8 threads by default
-run signoff-slice-function signoff run signoff/uac_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-slice -j "$function_cores" &
+# release 1.3's section builder, patched into a copy of the RTL for the ECO's design files
+step eco-rtl make eco-rtl
+
+# function at both levels, beside the flow: 3 + 3 + 8 threads by default. The ECO's lock,
+# design and bench run after the partition's function checks, since together they still end
+# before the top's mutants.
+(
+  run signoff-slice-function signoff run signoff/uac_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-slice -j "$function_cores"
+  run signoff-slice-eco-function signoff run signoff/uac_slice_eco.toml --only lock,design,bench --out build/ci/signoff-slice-eco -j "$function_cores"
+  run signoff-top-eco-function signoff run signoff/uac_eco.toml --only lock,design,bench --out build/ci/signoff-top-eco -j "$function_cores"
+) &
 slice_function=$!
 run signoff-top-function signoff run signoff/uac.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top -j "$function_cores" &
 top_function=$!
@@ -84,6 +93,8 @@ step top-early signoff run signoff/uac.toml --early build/flow/uac/results/asap7
 
 wait $slice_function
 verdict signoff-slice-function
+verdict signoff-slice-eco-function
+verdict signoff-top-eco-function
 wait $top_function
 verdict signoff-top-function
 

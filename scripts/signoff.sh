@@ -1,13 +1,42 @@
 #!/usr/bin/env bash
 # Sign-off of both levels from their routed databases, then the project's own checks
 # (both sign-off runs write their figures to runs/signoff.csv)
+# usage: scripts/signoff.sh [eco|base]   (eco: release 1.3, the section builder's fix; base: release 1.2)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 cores="${SIGNOFF_CORES:-8}"
-slice_final=build/flow/uac_slice/results/asap7/uac_slice/base_eco
-top_final=build/flow/uac/results/asap7/uac/base_eco
-log=build/own
+release="${1:-eco}"
+case "$release" in
+  eco)
+    slice_name=uac_slice_eco
+    top_name=uac_eco
+    slice_final=build/flow/uac_slice/results/asap7/uac_slice/eco
+    top_final=build/flow/uac/results/asap7/uac/eco
+    slice_views=build/flow/uac_slice/views/eco
+    top_design=designs/uac_eco.json
+    flat_target=flat-eco
+    clock_variant=eco
+    used_spares=(--used "$slice_final/eco_spares.txt")
+    log=build/own_eco
+    ;;
+  base)
+    slice_name=uac_slice
+    top_name=uac
+    slice_final=build/flow/uac_slice/results/asap7/uac_slice/base_eco
+    top_final=build/flow/uac/results/asap7/uac/base_eco
+    slice_views=build/flow/uac_slice/views/base
+    top_design=designs/uac.json
+    flat_target=flat
+    clock_variant=base_eco
+    used_spares=()
+    log=build/own
+    ;;
+  *)
+    echo "signoff.sh: release is eco or base, not $release" >&2
+    exit 2
+    ;;
+esac
 mkdir -p "$log"
 results=()
 failed=0
@@ -46,12 +75,12 @@ check bumps-current bash -c "openroad -python -exit scripts/bumps.py \
 # The top's levels check reads the partition's finished sign-off run, so the
 # partition is signed off first and the top after it; flat timing runs beside
 # both at its own two jobs.
-make --no-print-directory flat >"$log/flat-timing.log" 2>&1 &
+make --no-print-directory "$flat_target" >"$log/flat-timing.log" 2>&1 &
 flat_run=$!
-signoff run signoff/uac_slice.toml -j "$cores" --record >"$log/signoff-uac_slice.log" 2>&1
-verdict uac_slice
-signoff run signoff/uac.toml -j "$cores" --record >"$log/signoff-uac.log" 2>&1
-verdict uac
+signoff run "signoff/$slice_name.toml" -j "$cores" --record >"$log/signoff-$slice_name.log" 2>&1
+verdict "$slice_name"
+signoff run "signoff/$top_name.toml" -j "$cores" --record >"$log/signoff-$top_name.log" 2>&1
+verdict "$top_name"
 wait $flat_run
 flat_status=$?
 if [ $flat_status -eq 0 ]; then
@@ -64,20 +93,22 @@ fi
 check floorplan-slice openroad -python -exit scripts/check_floorplan.py "$slice_final/6_final.odb" \
   --synth build/flow/uac_slice/results/asap7/uac_slice/base/1_synth.odb
 check floorplan-top openroad -python -exit scripts/check_floorplan.py "$top_final/6_final.odb" \
-  --synth build/flow/uac/results/asap7/uac/base/1_synth.odb --lef build/flow/uac_slice/views/base/uac_slice.lef
-check spares-slice openroad -python -exit scripts/check_spares.py "$slice_final/6_final.odb"
+  --synth build/flow/uac/results/asap7/uac/base/1_synth.odb --lef "$slice_views/uac_slice.lef"
+check spares-slice openroad -python -exit scripts/check_spares.py "$slice_final/6_final.odb" "${used_spares[@]}"
 check spares-top openroad -python -exit scripts/check_spares.py "$top_final/6_final.odb"
 check spares-bad-input bash -c "openroad -python -exit tests/spares/test_check_spares.py $slice_final/6_final.odb && openroad -python -exit tests/spares/test_check_spares.py $top_final/6_final.odb"
 check slvt openroad -python -exit scripts/check_vt.py "$slice_final/6_final.odb" "$top_final/6_final.odb"
-check ir-split python3 scripts/check_ir.py
+check ir-split python3 scripts/check_ir.py --partition "build/signoff/$slice_name" --top "build/signoff/$top_name"
 check scan-shift bash tests/scan/run.sh "$slice_final/6_final.odb" "$top_final/6_final.odb"
-check bus-layers make --no-print-directory bus-layers
-check gds-hierarchy bash -c "\"\${PYTHON_EXE:-python3}\" scripts/check_gds_hierarchy.py build/flow/uac/results/asap7/uac/base_eco/6_final.gds"
-check clock-report make --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final
-check spine-latency bash tests/latency/run.sh
-check four-state bash tests/four_state/run.sh
-check section-waits bash tests/section_waits/run.sh
-check zero-tail bash tests/zero_tail/run.sh
+check bus-layers make --no-print-directory bus-layers BUS_LAYERS_DB="$top_final/6_final.odb" \
+  BUS_LAYERS_OUT="$log/bus_layers.rst"
+check gds-hierarchy bash -c "\"\${PYTHON_EXE:-python3}\" scripts/check_gds_hierarchy.py $top_final/6_final.gds"
+check clock-report make --no-print-directory top-clock-report TOP_CLOCK_STAGE=6_final \
+  TOP_CLOCK_VARIANT="$clock_variant" SLICE_VIEWS="$slice_views"
+check spine-latency env DESIGN="$top_design" bash tests/latency/run.sh
+check four-state env DESIGN="$top_design" bash tests/four_state/run.sh
+check section-waits env DESIGN="$top_design" bash tests/section_waits/run.sh
+check zero-tail env DESIGN="$top_design" bash tests/zero_tail/run.sh
 
 printf '%s\n' "${results[@]}"
 exit $failed

@@ -10,6 +10,7 @@ PIN_DEPTH = 8
 LOGIC_SHADES = ((0.35, (214, 214, 214)), (0.7, (186, 186, 186)), (float("inf"), (156, 156, 156)))
 LOGIC_TYPES = ("CORE", "CORE_TIEHIGH", "CORE_TIELOW")
 CLOCK_GATE = (230, 0, 230)
+USED_SPARE = (255, 200, 0)
 PIN_GROUPS = (
     ("bc_", (120, 40, 160), "purple"),
     ("ret_", (0, 130, 130), "teal"),
@@ -110,6 +111,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("slice_database")
     parser.add_argument("png")
+    parser.add_argument("--used", help="a metal-only ECO's list of the spare cells it took, one name a line")
     args = parser.parse_args()
 
     block = load(args.slice_database)
@@ -149,6 +151,18 @@ def main():
         canvas.fill(canvas.box(cluster, 7), SPARE)
         canvas.outline(canvas.box(cluster, 7), SPARE_EDGE)
 
+    # the cells an ECO took, each marked over its cluster
+    used = []
+    if args.used:
+        with open(args.used) as listed:
+            names = [line.strip() for line in listed if line.strip() and not line.startswith("#")]
+        for name in names:
+            inst = block.findInst(name)
+            if inst is None:
+                fail(f"used spare {name} is not in {block.getName()}")
+            used.append(inst)
+            canvas.mark(*centre(inst.getBBox()), 3, USED_SPARE)
+
     # Pins are marked outside the die edge, clk last because scan_en lies next to it.
     canvas.outline(canvas.box(die), DIE_EDGE)
     names_by_group = {}
@@ -185,11 +199,14 @@ def main():
           f"{logic_cells} logic cells, 3 SRAMs, {len(buffers)} clock buffers, {len(gates)} clock gates, "
           f"{len(tree)} clock nets above the leaves ({routed} routed, the others drawn from driver to clock cell), "
           f"{len(leaves)} leaf clock nets, "
-          f"{len(spares)} spare clusters of {spare_cells} cells, pins on the {' and '.join(sorted(edges))} edge")
+          f"{len(spares)} spare clusters of {spare_cells} cells"
+          f"{f', {len(used)} of them taken by the ECO' if args.used else ''}, "
+          f"pins on the {' and '.join(sorted(edges))} edge")
     pins = "; ".join(f"{colour_name} {pin_groups(names_by_group[prefix])} pins"
                      for prefix, _, colour_name in PIN_GROUPS)
     print(f"legend: grey logic cells, darker where denser; dark blue SRAMs; red clock buffers with the clock "
-          f"nets above the leaves; magenta clock gates; {'cyan spare clusters; ' if spares else ''}{pins}")
+          f"nets above the leaves; magenta clock gates; {'cyan spare clusters; ' if spares else ''}"
+          f"{'yellow spare cells taken by the ECO; ' if used else ''}{pins}")
 
 if __name__ == "__main__":
     main()

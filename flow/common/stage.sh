@@ -43,6 +43,12 @@ if [[ $complete == 1 && -f $stamp && $(cat "$stamp") == "$hash" ]]; then
   exit 0
 fi
 
+# make -n runs this script too, since its line calls $(MAKE); it must not stamp what it did not build
+if [[ ${MAKEFLAGS%% *} == *n* ]]; then
+  echo "stage: $(basename "$stamp" .sha256) would run: $*"
+  exit 0
+fi
+
 rm -f "$stamp"
 "$@"
 mkdir -p "$(dirname "$stamp")"

@@ -201,17 +201,24 @@ top-clock-picture: top-cts
 	PICTURE_ODB=$(ROOT)/$(TOP_RESULTS)/4_cts.odb PICTURE_PNG=$(abspath $(TOP_CLOCK_PICTURE)) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit $(ROOT)/flow/top/clock_picture.tcl
 
-# sign-off of both levels from a clean checkout to GDS, then the project's own checks
-.PHONY: signoff
-signoff: slice-views top-views
-	bash scripts/signoff.sh
+# Release 1.3: both levels of release 1.2 from a clean checkout to GDS, the section
+# builder's fix on them, its sign-off and the project's own checks. signoff-base signs
+# off release 1.2 itself.
+.PHONY: signoff signoff-base
+signoff: slice-views top-views slice-eco-synth top-eco-views
+	bash scripts/signoff.sh eco
 
-# Clock arrivals by branch and corner, one corner a session (TOP_CLOCK_STAGE: 4_cts or 6_final)
+signoff-base: slice-views top-views
+	bash scripts/signoff.sh base
+
+# Clock arrivals by branch and corner, one corner a session (TOP_CLOCK_STAGE: 4_cts or 6_final;
+# TOP_CLOCK_VARIANT eco reads release 1.3's top with SLICE_VIEWS of the partition's ECO)
 TOP_CLOCK_STAGE ?= 4_cts
+TOP_CLOCK_VARIANT ?= $(if $(filter 6_final,$(TOP_CLOCK_STAGE)),base_eco,base)
 .PHONY: top-clock-report
 top-clock-report:
 	$(foreach corner,slow typ fast,$(TOP_CLOSING_ORFS) \
-	  FLOW_VARIANT=$(if $(filter 6_final,$(TOP_CLOCK_STAGE)),base_eco,base) run \
+	  FLOW_VARIANT=$(TOP_CLOCK_VARIANT) run \
 	  RUN_SCRIPT=$(ROOT)/flow/top/clock_report.tcl RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$(corner) \
 	  CLOCK_CORNER=$(corner) CLOCK_STAGE=$(TOP_CLOCK_STAGE) &&) true
 

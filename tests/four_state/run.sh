@@ -1,10 +1,12 @@
 #!/bin/sh
 # Four-state run in Icarus Verilog; prints one line per check and "N passed, N failed"
-# usage: tests/four_state/run.sh [cycles] [cases...]   (ROOT and WORK may be set to test another copy)
+# usage: [DESIGN=designs/uac_eco.json] tests/four_state/run.sh [cycles] [cases...]
+# (designs/uac.json by default; ROOT and WORK may be set to test another copy)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 HERE=$(cd "$(dirname "$0")" && pwd)
-WORK=${WORK:-$ROOT/build/verif/four_state}
+DESIGN=${DESIGN:-designs/uac.json}
+WORK=${WORK:-$ROOT/build/verif/four_state/$(basename "$DESIGN" .json)}
 CYCLES=${1:-6000}
 [ $# -gt 0 ] && shift
 CASES=${*:-config errors}
@@ -34,25 +36,40 @@ for tool in iverilog vvp python3 timeout; do
     finish
   fi
 done
-for file in $MODELS $ROOT/designs/uac.json $HERE/uac_four_state_tb.sv; do
+cd "$ROOT" || exit 1
+for file in $MODELS $DESIGN $HERE/uac_four_state_tb.sv; do
   if [ ! -f "$file" ]; then
     result 1 "missing $file"
     finish
   fi
 done
 
-# RTL in the order of designs/uac.json, globs sorted as in the Makefile
-if ! RTL=$(cd "$ROOT" && python3 -c '
-import glob, json
-for pattern in json.load(open("designs/uac.json"))["files"]:
-    print(" ".join(sorted(glob.glob(pattern))))
-'); then
-  result 1 "cannot read the file list of designs/uac.json"
+# RTL in the order of the design file, globs sorted as in the Makefile. A pattern that
+# matches nothing fails, and so does a module defined twice.
+if ! RTL=$(python3 - "$DESIGN" 2>&1 <<'EOF'
+import glob, json, re, sys
+sources = []
+defined = {}
+for pattern in json.load(open(sys.argv[1]))["files"]:
+    files = sorted(glob.glob(pattern))
+    if not files:
+        sys.exit(f"{pattern} matches no file (the ECO's copy is written by make eco-rtl)")
+    for name in files:
+        if name in sources:
+            continue
+        for module in re.findall(r"^\s*module\s+(\w+)", open(name).read(), re.M):
+            if module in defined:
+                sys.exit(f"module {module} is defined in both {defined[module]} and {name}")
+            defined[module] = name
+        sources.append(name)
+print(" ".join(sources))
+EOF
+); then
+  result 1 "file list of $DESIGN: $RTL"
   finish
 fi
 
 mkdir -p "$WORK"
-cd "$ROOT" || exit 1
 
 # Icarus warns that it makes some always_comb blocks sensitive to whole vectors. That only
 # costs speed, so those lines are left out of the printed errors.
@@ -64,7 +81,7 @@ if [ $status != 0 ]; then
   result 1 "Icarus build, first error: ${first:-exit $status, see $WORK/build.log}"
   finish
 fi
-result 0 "Icarus build of the RTL, $(grep -c 'sorry: constant selects' "$WORK/build.log") whole-vector sensitivity notes"
+result 0 "Icarus build of the RTL of $DESIGN, uac_slice_section from $(echo $RTL | tr ' ' '\n' | grep '/uac_slice_section\.sv$'), $(grep -c 'sorry: constant selects' "$WORK/build.log") whole-vector sensitivity notes"
 
 for case in $CASES; do
   stimulus=$ROOT/tests/cases/$case.in.hex

@@ -1,10 +1,11 @@
 #!/bin/sh
 # Spine latency test on the workload case; prints one line per check and "N passed, N failed"
-# usage: tests/latency/run.sh [cycles]   (ROOT and WORK may be set to test another copy)
+# usage: tests/latency/run.sh [cycles]   (ROOT, WORK and DESIGN, a design file, may be set)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 HERE=$(cd "$(dirname "$0")" && pwd)
 WORK=${WORK:-$ROOT/build/verif/latency}
+DESIGN=${DESIGN:-designs/uac.json}
 CYCLES=${1:-30000}
 STIMULUS=$ROOT/tests/cases/workload.in.hex
 MODELS="$ROOT/tb/models/fakeram_256x128.v $ROOT/tb/models/ICGx1_ASAP7_75t_R.v"
@@ -18,16 +19,16 @@ fail() {
 for tool in verilator python3 timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in $STIMULUS $MODELS $ROOT/designs/uac.json $HERE/uac_latency_tb.sv $HERE/latency.py; do
+for file in $STIMULUS $MODELS $ROOT/$DESIGN $HERE/uac_latency_tb.sv $HERE/latency.py; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 # RTL in the order of designs/uac.json, globs sorted as in the Makefile
-RTL=$(cd "$ROOT" && python3 -c '
-import glob, json
-for pattern in json.load(open("designs/uac.json"))["files"]:
+RTL=$(cd "$ROOT" && DESIGN=$DESIGN python3 -c '
+import glob, json, os
+for pattern in json.load(open(os.environ["DESIGN"]))["files"]:
     print(" ".join(sorted(glob.glob(pattern))))
-') || fail "cannot read the file list of designs/uac.json"
+') || fail "cannot read the file list of $DESIGN"
 
 mkdir -p "$WORK"
 cd "$ROOT" || fail "no $ROOT"

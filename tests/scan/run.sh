@@ -19,13 +19,13 @@ latest() {
   if [ -f "$1/6_final.odb" ]; then echo "$1/6_final.odb"; else echo "$1/3_place.odb"; fi
 }
 
-# stitch report beside the results folder of a database; the ECO variant
-# (base_eco) keeps the chains of the variant it was copied from
+# stitch report beside the results folder of a database; the ECO variants
+# (base_eco, and eco of release 1.3) keep the chains of base
 report_of() {
   local report
   report="$(dirname "$1" | sed 's|/results/|/reports/|')/scan_chains.txt"
   if [ ! -f "$report" ]; then
-    report=$(echo "$report" | sed 's|_eco/scan_chains.txt$|/scan_chains.txt|')
+    report=$(echo "$report" | sed 's|/[a-z]*_\{0,1\}eco/scan_chains.txt$|/base/scan_chains.txt|')
   fi
   echo "$report"
 }

@@ -1,11 +1,12 @@
 #!/bin/sh
 # Section builder waits and waited ring writes, seen inside the RTL; prints one line per check and "N passed, N failed"
-# usage: tests/section_waits/run.sh   (BAD may list ready, no_stop, no_head, even_gaps and one of hold_fault,
-# late_fault, low_fault; ROOT and WORK may be set)
+# usage: [DESIGN=designs/uac_eco.json] tests/section_waits/run.sh   (designs/uac.json by default; BAD may
+# list ready, no_stop, no_head, even_gaps and one of hold_fault, late_fault, low_fault; ROOT and WORK may be set)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 HERE=$(cd "$(dirname "$0")" && pwd)
-WORK=${WORK:-$ROOT/build/h-waits}
+DESIGN=${DESIGN:-designs/uac.json}
+WORK=${WORK:-$ROOT/build/h-waits/$(basename "$DESIGN" .json)}
 BAD=${BAD:-}
 MODELS="$ROOT/tb/models/fakeram_256x128.v $ROOT/tb/models/ICGx1_ASAP7_75t_R.v"
 ROTATOR=rtl/slice/uac_slice_rotator.sv
@@ -50,7 +51,8 @@ for tool in verilator make python3 timeout; do
     finish
   fi
 done
-for file in $MODELS $ROOT/designs/uac.json $ROOT/$ROTATOR $HERE/uac_section_waits.sv $HERE/waits.py \
+cd "$ROOT" || exit 1
+for file in $MODELS $DESIGN $ROOT/$ROTATOR $HERE/uac_section_waits.sv $HERE/waits.py \
     $HERE/even_gaps.py $HERE/hold_fault.py $ROOT/tests/cases/errors.in.hex $ROOT/tests/cases/errors.exp.hex \
     $ROOT/tests/cases/widths.in.hex $ROOT/tests/cases/widths.exp.hex; do
   if [ ! -f "$file" ]; then
@@ -59,19 +61,34 @@ for file in $MODELS $ROOT/designs/uac.json $ROOT/$ROTATOR $HERE/uac_section_wait
   fi
 done
 
-# RTL and bench in the order of designs/uac.json, globs sorted as in the Makefile
-if ! SOURCES=$(cd "$ROOT" && python3 -c '
-import glob, json
-design = json.load(open("designs/uac.json"))
+# RTL and bench in the order of the design file, globs sorted as in the Makefile. A pattern
+# that matches nothing fails, and so does a module defined twice, because the build below
+# silences duplicate modules and would keep one of them without a word.
+if ! SOURCES=$(python3 - "$DESIGN" 2>&1 <<'EOF'
+import glob, json, re, sys
+design = json.load(open(sys.argv[1]))
+sources = []
+defined = {}
 for pattern in design["files"] + design["bench"]["files"]:
-    print(" ".join(sorted(glob.glob(pattern))))
-'); then
-  result 1 "cannot read the file lists of designs/uac.json"
+    files = sorted(glob.glob(pattern))
+    if not files:
+        sys.exit(f"{pattern} matches no file (the ECO's copy is written by make eco-rtl)")
+    for name in files:
+        if name in sources:
+            continue
+        for module in re.findall(r"^\s*module\s+(\w+)", open(name).read(), re.M):
+            if module in defined:
+                sys.exit(f"module {module} is defined in both {defined[module]} and {name}")
+            defined[module] = name
+        sources.append(name)
+print(" ".join(sources))
+EOF
+); then
+  result 1 "file lists of $DESIGN: $SOURCES"
   finish
 fi
 
 mkdir -p "$WORK"
-cd "$ROOT" || exit 1
 
 # Bench as for sign-off with the probes bound in, on two jobs because the machine's other
 # cores carry long runs. Arguments: folder, label, sources.
@@ -90,7 +107,7 @@ build() {
   result 0 "$2, Verilator $(verilator --version | cut -d' ' -f2), $(($(date +%s) - start)) s"
 }
 
-build "$WORK" "Verilator build of the bench with the probes bound into every slice" "$SOURCES"
+build "$WORK" "Verilator build of the bench of $DESIGN with the probes bound into every slice, uac_slice_section from $(echo $SOURCES | tr ' ' '\n' | grep '/uac_slice_section\.sv$')" "$SOURCES"
 widths_bench=$WORK/obj/uac_section_waits
 faults=0
 for fault in hold_fault late_fault low_fault; do

@@ -1,13 +1,21 @@
 #!/bin/sh
 # Top-level bench on the zero_tail case; prints one line per check and "N passed, N failed"
-# usage: tests/zero_tail/run.sh [case ...]   (zero_tail by default; ROOT and WORK may be set)
+# usage: [DESIGN=designs/uac_eco.json] [BAD=early_end] tests/zero_tail/run.sh [case ...]
+# (zero_tail by default, designs/uac.json by default; ROOT and WORK may be set)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
-WORK=${WORK:-$ROOT/build/h-zero}
+HERE=$(cd "$(dirname "$0")" && pwd)
+DESIGN=${DESIGN:-designs/uac.json}
+WORK=${WORK:-$ROOT/build/h-zero/$(basename "$DESIGN" .json)}
+BAD=${BAD:-}
 CASES=${*:-zero_tail}
 MODELS="$ROOT/tb/models/fakeram_256x128.v $ROOT/tb/models/ICGx1_ASAP7_75t_R.v"
+PROBE=$HERE/uac_zero_tail_probe.sv
 passed=0
 failed=0
+
+# out_ready for the held pair of the zero_tail case, where the design file does not list the case
+ZERO_TAIL_READY="+ready=hold +hold_cycles=2000"
 
 result() {
   if [ "$1" = 0 ]; then
@@ -25,20 +33,28 @@ finish() {
   exit
 }
 
-for tool in verilator make python3 timeout; do
+case $BAD in
+  "" | early_end) ;;
+  *)
+    result 1 "unknown bad input $BAD"
+    finish
+    ;;
+esac
+for tool in verilator make python3 timeout patch; do
   if ! command -v $tool > /dev/null; then
     result 1 "$tool not found"
     finish
   fi
 done
-for file in $MODELS $ROOT/designs/uac.json; do
+cd "$ROOT" || exit 1
+for file in $MODELS $PROBE $HERE/early_end.patch $DESIGN; do
   if [ ! -f "$file" ]; then
     result 1 "missing $file"
     finish
   fi
 done
 for case in $CASES; do
-  for file in $ROOT/tests/cases/$case.in.hex $ROOT/tests/cases/$case.exp.hex; do
+  for file in tests/cases/$case.in.hex tests/cases/$case.exp.hex; do
     if [ ! -f "$file" ]; then
       result 1 "missing $file"
       finish
@@ -46,46 +62,100 @@ for case in $CASES; do
   done
 done
 
-# RTL and bench in the order of designs/uac.json, globs sorted as in the Makefile
-if ! SOURCES=$(cd "$ROOT" && python3 -c '
-import glob, json
-design = json.load(open("designs/uac.json"))
+# RTL and bench in the order of the design file, globs sorted as in the Makefile. A pattern
+# that matches nothing fails, and so does a module defined twice, because the build below
+# silences duplicate modules and would keep one of them without a word.
+if ! SOURCES=$(python3 - "$DESIGN" 2>&1 <<'EOF'
+import glob, json, re, sys
+design = json.load(open(sys.argv[1]))
+sources = []
+defined = {}
 for pattern in design["files"] + design["bench"]["files"]:
-    print(" ".join(sorted(glob.glob(pattern))))
-'); then
-  result 1 "cannot read the file lists of designs/uac.json"
+    files = sorted(glob.glob(pattern))
+    if not files:
+        sys.exit(f"{pattern} matches no file (the ECO's copy is written by make eco-rtl)")
+    for name in files:
+        if name in sources:
+            continue
+        for module in re.findall(r"^\s*module\s+(\w+)", open(name).read(), re.M):
+            if module in defined:
+                sys.exit(f"module {module} is defined in both {defined[module]} and {name}")
+            defined[module] = name
+        sources.append(name)
+print(" ".join(sources))
+EOF
+); then
+  result 1 "sources of $DESIGN: $SOURCES"
   finish
 fi
+result 0 "sources of $DESIGN, $(echo $SOURCES | wc -w) files, uac_slice_section from $(echo $SOURCES | tr ' ' '\n' | grep '/uac_slice_section\.sv$')"
 
 mkdir -p "$WORK"
-cd "$ROOT" || exit 1
 
-# bench build, with the Verilator options of sign-off
+# The bad input ends PAYLOAD on the word count alone, as a fix that did not wait for the
+# group's reads would.
+folder=$WORK
+if [ "$BAD" = early_end ]; then
+  folder=$WORK/early_end
+  section=$(echo $SOURCES | tr ' ' '\n' | grep '/uac_slice_section\.sv$')
+  mkdir -p "$folder"
+  if ! patch --quiet --forward -r - -o - "$section" "$HERE/early_end.patch" < /dev/null \
+      > "$folder/uac_slice_section.sv" 2> "$folder/patch.log"; then
+    result 1 "early_end.patch does not apply to $section: $(head -n 1 "$folder/patch.log")"
+    finish
+  fi
+  SOURCES=$(echo "$SOURCES" | sed "s|$section|$folder/uac_slice_section.sv|")
+fi
+
+# bench build, with the Verilator options of sign-off and the probe bound into every slice
 start=$(date +%s)
 timeout 1800 verilator --binary --timing -j 2 --threads 1 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
   -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
-  --top-module uac_tb -Mdir "$WORK/obj" -o uac_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
-  $MODELS $SOURCES > "$WORK/build.log" 2>&1
+  --top-module uac_tb -Mdir "$folder/obj" -o uac_tb -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+  $MODELS $SOURCES "$PROBE" > "$folder/build.log" 2>&1
 status=$?
 if [ $status != 0 ]; then
-  first=$(grep -m1 "%Error" "$WORK/build.log")
-  result 1 "Verilator build of the bench, first error: ${first:-exit $status, see $WORK/build.log}"
+  first=$(grep -m1 "%Error" "$folder/build.log")
+  result 1 "Verilator build of the bench, first error: ${first:-exit $status, see $folder/build.log}"
   finish
 fi
 result 0 "Verilator build of the bench, Verilator $(verilator --version | cut -d' ' -f2), $(($(date +%s) - start)) s"
 
-# runs
+# runs, with the plusargs that the design file gives the case
 for case in $CASES; do
   log=$WORK/$case.log
-  timeout 900 "$WORK/obj/uac_tb" +verilator+seed+1 +case=$case > "$log" 2>&1
+  [ -n "$BAD" ] && log=$WORK/$case.$BAD.log
+  plusargs=$(python3 -c '
+import json, sys
+runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]
+print(next((run for run in runs if run.split()[0] == "+case=" + sys.argv[2]), ""))
+' "$DESIGN" "$case")
+  if [ -z "$plusargs" ]; then
+    plusargs="+case=$case"
+    [ "$case" = zero_tail ] && plusargs="$plusargs $ZERO_TAIL_READY"
+  fi
+  timeout 900 "$folder/obj/uac_tb" +verilator+seed+1 $plusargs > "$log" 2>&1
   status=$?
   summary=$(grep -m1 "^SUMMARY case $case: " "$log" | sed "s/^SUMMARY case $case: //")
   verdicts=$(grep -c "^BENCH " "$log")
   if [ $status = 0 ] && [ "$verdicts" = 1 ] && grep -qx "BENCH PASS" "$log" && [ -n "$summary" ]; then
-    result 0 "$case: $summary"
+    result 0 "$case ($plusargs): $summary"
   else
-    result 1 "$case: ${summary:-no summary line}, exit $status, see ${log#$ROOT/}"
+    result 1 "$case ($plusargs): ${summary:-no summary line}, exit $status, see ${log#$ROOT/}"
     grep "^ERROR" "$log" | head -n 12 | sed "s/^/  /"
+  fi
+
+  # The held pair must meet its window: reads after the last word while the next group's
+  # allocation waits for the result buffer.
+  if [ "$case" = zero_tail ]; then
+    grep "^TAIL " "$log" | sed "s/^TAIL uac_tb\.dut\./  /; s/\.u_backend\.u_section\.u_zero_tail//"
+    tails=$(grep -c "^TAIL " "$log")
+    held=$(grep "^TAIL " "$log" | grep -c "waiting [1-9]")
+    if [ "$held" -gt 0 ]; then
+      result 0 "zero_tail window: the next allocation waited during the reads after the last word in $held of $tails groups"
+    else
+      result 1 "zero_tail window: the next allocation never waited during the reads after a last word ($tails groups with reads after it)"
+    fi
   fi
 done
 
