@@ -635,6 +635,56 @@ The ECO's own sign-off configuration names the release 1.2 database in its
 ``[frozen]`` table and keeps ``base_layers``, which fails on any cell added,
 removed, moved or resized.
 
+The section builder's fix (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes one behaviour of release 1.2. A group whose payload ends
+exactly on a 64-bit word boundary ahead of PRBs at width 0 now gets
+``out_last`` on its final payload word, and the slice goes on to its next
+section. Every other section leaves with the same words in the same cycles.
+The fix is a patch of the section builder (``eco/uac_slice_section.patch``)
+and was made on release 1.2's routed partition in metal only. The base
+layers of both levels, the top's whole layout, the pins, the port budgets
+and the clock structure are those of release 1.2.
+
+The section builder now keeps a count of the payload words still to leave.
+It is loaded from the allocation with the result buffer and counts down on
+each emitted word, and the word that leaves it at 0 carries ``last``.
+``PAYLOAD`` ends with release 1.2's last word, or once every read of the
+group is done and the count is 0, so that the reads of PRBs at width 0 that
+follow the last word still belong to their group. The count has 8 bits. Its
+upper half borrows from a flag that holds "lower half at 0" a cycle ahead,
+because ``chunk_emit`` comes late in the cycle and the spare gates are
+slow.
+
+.. list-table:: Spare cells that the fix takes (run ``eco-01``)
+   :header-rows: 1
+
+   * - Cluster
+     - Cells taken
+   * - ``spare_114_31``, ``spare_114_10``, ``spare_93_31``, ``spare_93_10``
+     - 15, 14, 13 and 13, with two count bits each
+   * - ``spare_135_10``, ``spare_73_31``
+     - 10 and 6, the flag in ``spare_73_31``
+   * - ``spare_93_52``, ``spare_114_52``, ``spare_155_10``, ``spare_73_10``
+     - 5, 3, 3 and 3
+
+The fix takes 85 of the partition's 760 spare cells: 9 scan flops, 20
+inverters, 12 ``NAND2``, 13 ``NOR2``, 14 ``AOI22``, 10 ``OAI22``, 4
+``XOR2``, one ``BUFx2`` and two LVT ``BUFx4``. The spare flops stay on their
+ungated leaves and in their chains. Of the 40 clusters, 30 are untouched, so
+675 cells remain, but the clusters along the west edge from y 70 to 160 um
+are used. A later ECO in that part of the back end reaches the nearest whole
+cluster up to 38 um away, against 23 um before. The top's 1,140 spare cells
+are all untouched.
+
+Only M1 to M4 and V1 to V3 change, on 108 nets: the fix's own nets, the
+nets it taps (``chunk_emit``, ``chunk_last``, the state register's
+``PAYLOAD`` bit, ``all_read``, ``allocator_take`` and ``allocated_words``),
+the used clusters' tie nets and the scan links of the used flops. Every other
+net keeps its wiring exactly, and M5 and above are release 1.2's. The DU
+needs no setting for the fix.
+
 Margins by path class
 ---------------------
 

@@ -921,13 +921,33 @@ def zero_tail_held(timeline):
     timeline.cut(timeline.now + RESET_SETTLE_CYCLES + STATUS_GAP)
 
 
+ZERO_TAIL_WIDE_BUDGET = 128
+ZERO_TAIL_WIDE_TAGS = (4, 5, 6, 7)
+
+
+def zero_tail_wide(timeline):
+    # A budget of 128 ends the payload after 48 words, a multiple of 16, so the count's first
+    # word borrows into its upper half from the flag loaded with it, and later words borrow
+    # through the flag kept while counting. One group on each of the slices that the other
+    # stretches leave out gives every slice of the top a group with the fault.
+    rng = random.Random(1013)
+    streams = []
+    for tag in ZERO_TAIL_WIDE_TAGS:
+        stream = Stream(tag)
+        zero_tail_group(stream, rng, ZERO_TAIL_WIDE_BUDGET, 13, 0x0C80)
+        streams.append(stream)
+    timeline.run(streams)
+    request_status(timeline, list(ZERO_TAIL_WIDE_TAGS))
+
+
 def case_zero_tail():
     # A slice that never ends a section holds its egress lane until reset, and two such slices
     # would hold both lanes. Each budget of ZERO_TAIL_BUDGETS therefore gets a tag and an epoch
     # of its own, beside a control group of budget 17 on the tag of the epoch before. The reset
     # comes long enough after the status sections that every section must be seen. The held
     # pair goes first, because the bench holds out_ready only once, from the first beat that
-    # the egress offers.
+    # the egress offers. The four groups at budget 128 go last, since with the fault they hold
+    # both lanes at once.
     rng = random.Random(1011)
     timeline = Timeline()
     zero_tail_held(timeline)
@@ -941,11 +961,9 @@ def case_zero_tail():
             zero_tail_group(stream, rng, value, symbol, base)
             streams.append(stream)
         timeline.run(streams)
-        if epoch == len(ZERO_TAIL_BUDGETS) - 1:
-            request_status(timeline, sorted((tag, control)))
-        else:
-            request_status(timeline, sorted((tag, control)), tail=None)
-            timeline.cut(timeline.now + RESET_SETTLE_CYCLES + STATUS_GAP)
+        request_status(timeline, sorted((tag, control)), tail=None)
+        timeline.cut(timeline.now + RESET_SETTLE_CYCLES + STATUS_GAP)
+    zero_tail_wide(timeline)
     return timeline
 
 

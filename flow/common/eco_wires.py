@@ -6,8 +6,10 @@
 # fixed wiring alone. So hold writes a scratch DEF in which every other net's
 # wiring is FIXED, and only the nets in NETS.txt are unrouted. (Held as special
 # nets instead, they were not checked for corner spacing and line ends, and
-# eco-01's first route broke those rules next to them.) The router crashes on a
-# database that an earlier run left pin access in, hence the DEF. release copies the ECO nets'
+# eco-01's first route broke those rules next to them.) A pin of a fixed net can
+# stop the router without access point (DRT-1231); its net is then held as a
+# special net in the next try. The router crashes on a database that an earlier
+# run left pin access in, hence the DEF. release copies the ECO nets'
 # new wiring from the routed scratch into EDIT.odb, and fails unless every
 # other net's wiring is exactly as in START.odb and every ECO net keeps to the
 # layers given.
@@ -80,17 +82,41 @@ def hold(arguments):
     missing = routed - {net.getName() for net in block.getNets()}
     if missing:
         sys.exit(f"eco_wires: no net {sorted(missing)[0]} in {arguments.edit}")
+
+    # nets at pins where an earlier try stopped without access point
+    special = set()
+    for pin in eco_nets(arguments.special_pins) if arguments.special_pins else ():
+        inst_name, _, term = pin.rpartition("/")
+        inst = block.findInst(inst_name)
+        iterm = inst.findITerm(term) if inst else None
+        if iterm is None or iterm.getNet() is None:
+            sys.exit(f"eco_wires: no net at pin {pin}")
+        if iterm.getNet().getName() in routed:
+            sys.exit(f"eco_wires: pin {pin} without access point is on the ECO net {iterm.getNet().getName()}")
+        special.add(iterm.getNet().getName())
+
     held = 0
     for net in block.getNets():
         net.clearGuides()
         if net.getName() in routed:
             if net.getWire() is not None:
                 odb.dbWire_destroy(net.getWire())
+        elif net.getName() in special:
+            net.setSpecial()
+            swire = odb.dbSWire_create(net, "FIXED")
+            for owner, place in shapes(net.getWire()):
+                if len(place) == 4:
+                    x1, y1, x2, y2 = place
+                    direction = odb.dbSBox.HORIZONTAL if x2 - x1 >= y2 - y1 else odb.dbSBox.VERTICAL
+                    odb.dbSBox_create(swire, owner, x1, y1, x2, y2, "NONE", direction)
+                else:
+                    odb.dbSBox_create(swire, owner, place[0], place[1], "NONE")
+            odb.dbWire_destroy(net.getWire())
         elif not net.isSpecial() and net.getWire() is not None:
             held += 1
     odb.write_def(block, arguments.scratch)
 
-    # every wire left in the scratch is held
+    # every ordinary wire left in the scratch is held
     with open(arguments.scratch) as scratch:
         text = scratch.read()
     start = text.index("\nNETS ")
@@ -101,7 +127,13 @@ def hold(arguments):
         sys.exit(f"eco_wires: {fixed} routed nets in the scratch DEF for {held} held nets")
     with open(arguments.scratch, "w") as scratch:
         scratch.write(text[:start] + nets.replace("+ ROUTED ", "+ FIXED ") + text[end:])
-    print(f"eco_wires: {held} nets held as fixed wiring, {len(routed)} left to route")
+    print(f"eco_wires: {held} nets held as fixed wiring, {len(special)} as special wiring, "
+          f"{len(routed)} left to route")
+
+
+# raw wire opcodes that name an object of the block, not of the technology
+BLOCK_OPCODES = {7: "via", 9: "iterm", 10: "bterm"}
+OPCODE_MASK = 0x1F
 
 
 def copy_wire(source, target, block):
@@ -171,6 +203,7 @@ hold_parser = commands.add_parser("hold")
 hold_parser.add_argument("edit")
 hold_parser.add_argument("scratch")
 hold_parser.add_argument("nets")
+hold_parser.add_argument("--special-pins", help="pins without access point, whose nets are held as special nets")
 release_parser = commands.add_parser("release")
 release_parser.add_argument("routed")
 release_parser.add_argument("edit")

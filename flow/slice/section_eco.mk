@@ -21,9 +21,9 @@ slice-section-eco-run:
 	mkdir -p $(SECTION_ECO_RESULTS)
 	openroad -python -exit flow/slice/eco_section.py $(SLICE_ECO_RESULTS)/6_final.odb \
 	  $(SECTION_ECO_RESULTS)/5_eco_edit.odb $(SECTION_ECO_RESULTS)
-	openroad -python -exit flow/common/eco_wires.py hold $(SECTION_ECO_RESULTS)/5_eco_edit.odb \
-	  $(SECTION_ECO_RESULTS)/5_eco_held.def $(SECTION_ECO_RESULTS)/eco_nets.txt
-	$(MAKE) --no-print-directory slice-section-eco-route
+	bash flow/common/eco_retry.sh $(SLICE_WORK)/logs/asap7/uac_slice/eco/5_eco_route.log \
+	  $(SECTION_ECO_RESULTS)/5_eco_route_access.txt $(ECO_ROUTE_TRIES) \
+	  $(MAKE) --no-print-directory slice-section-eco-route
 	openroad -python -exit flow/common/eco_wires.py release $(SECTION_ECO_RESULTS)/5_eco_routed.odb \
 	  $(SECTION_ECO_RESULTS)/5_eco_edit.odb $(SLICE_ECO_RESULTS)/6_final.odb $(SECTION_ECO_RESULTS)/6_1_fill.odb \
 	  $(SECTION_ECO_RESULTS)/eco_nets.txt
@@ -31,5 +31,9 @@ slice-section-eco-run:
 	cp $(SLICE_ECO_RESULTS)/6_final.sdc $(SECTION_ECO_RESULTS)/6_1_fill.sdc
 	$(SECTION_ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
+# ECO_ACCESS_PINS names the pins at which an earlier try stopped (flow/common/eco_retry.sh)
 slice-section-eco-route:
+	openroad -python -exit flow/common/eco_wires.py hold $(SECTION_ECO_RESULTS)/5_eco_edit.odb \
+	  $(SECTION_ECO_RESULTS)/5_eco_held.def $(SECTION_ECO_RESULTS)/eco_nets.txt \
+	  $(if $(ECO_ACCESS_PINS),--special-pins $(ECO_ACCESS_PINS))
 	$(SECTION_ECO_ORFS) run RUN_SCRIPT=$(ROOT)/flow/slice/eco_section_route.tcl RUN_LOG_NAME_STEM=5_eco_route
