@@ -31,3 +31,19 @@ uac_slice,setup_slack_ns,0.029403
 uac_slice,synth_cells,50449
 uac_slice,timed_endpoints,36826
 uac_slice,wire_length_um,301655
+uac_slice_eco,bench_alloc_cycles,66
+uac_slice_eco,bench_cycles,104355
+uac_slice_eco,bench_lost_groups,0
+uac_slice_eco,bench_subcarrier_cycles,8
+uac_slice_eco,cell_area_um2,7953.03
+uac_slice_eco,core_area_um2,21443.1
+uac_slice_eco,die_area_um2,21499.1
+uac_slice_eco,excepted_endpoints,0
+uac_slice_eco,exceptions,2
+uac_slice_eco,hold_slack_ns,0.001459
+uac_slice_eco,period_ns,1
+uac_slice_eco,power_mw,33.4973
+uac_slice_eco,setup_slack_ns,0.028948
+uac_slice_eco,synth_cells,50556
+uac_slice_eco,timed_endpoints,36844
+uac_slice_eco,wire_length_um,303924

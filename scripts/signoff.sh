@@ -17,7 +17,8 @@ case "$release" in
     top_design=designs/uac_eco.json
     flat_target=flat-eco
     clock_variant=eco
-    used_spares=(--used "$slice_final/eco_spares.txt")
+    used_list="$slice_final/eco_spares.txt"
+    used_spares=(--used "$used_list")
     log=build/own_eco
     ;;
   base)
@@ -29,6 +30,7 @@ case "$release" in
     top_design=designs/uac.json
     flat_target=flat
     clock_variant=base_eco
+    used_list=""
     used_spares=()
     log=build/own
     ;;
@@ -96,7 +98,7 @@ check floorplan-top openroad -python -exit scripts/check_floorplan.py "$top_fina
   --synth build/flow/uac/results/asap7/uac/base/1_synth.odb --lef "$slice_views/uac_slice.lef"
 check spares-slice openroad -python -exit scripts/check_spares.py "$slice_final/6_final.odb" "${used_spares[@]}"
 check spares-top openroad -python -exit scripts/check_spares.py "$top_final/6_final.odb"
-check spares-bad-input bash -c "openroad -python -exit tests/spares/test_check_spares.py $slice_final/6_final.odb && openroad -python -exit tests/spares/test_check_spares.py $top_final/6_final.odb"
+check spares-bad-input bash -c "openroad -python -exit tests/spares/test_check_spares.py $slice_final/6_final.odb $used_list && openroad -python -exit tests/spares/test_check_spares.py $top_final/6_final.odb"
 check slvt openroad -python -exit scripts/check_vt.py "$slice_final/6_final.odb" "$top_final/6_final.odb"
 check ir-split python3 scripts/check_ir.py --partition "build/signoff/$slice_name" --top "build/signoff/$top_name"
 check scan-shift bash tests/scan/run.sh "$slice_final/6_final.odb" "$top_final/6_final.odb"

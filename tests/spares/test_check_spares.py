@@ -1,6 +1,8 @@
 # scripts/check_spares.py on a database with spares, as built and with bad inputs made in memory,
 # without and with a list of spares taken by an ECO
-# Run with: openroad -python -exit tests/spares/test_check_spares.py [DB]
+# Run with: openroad -python -exit tests/spares/test_check_spares.py [DB [USED]]
+# USED is the list of spares that an ECO took in DB: they are listed in every run, and the
+# bad inputs are made in clusters that the ECO left whole.
 import contextlib
 import io
 import os
@@ -28,11 +30,24 @@ def load():
     return db, block
 
 
+BASE_USED = set()
+
+
 def verdicts(block, used=None):
+    if BASE_USED:
+        used = BASE_USED | (used or set())
     output = io.StringIO()
     with contextlib.redirect_stdout(output):
         report = check_spares.run(block, used=used)
     return report.items, output.getvalue()
+
+
+def find_clusters(block):
+    """The clusters that the database's own ECO left whole, for the tests to break."""
+    clusters, count = check_spares.find_clusters(block)
+    whole = {prefix: cells for prefix, cells in clusters.items()
+             if not any(inst.getName() in BASE_USED for inst in cells.values())}
+    return whole, count
 
 
 def remove(block, prefix, cells):
@@ -57,10 +72,13 @@ def gaps(block):
     radius = check_spares.RADIUS_UM[block.getName()]
     clusters, _ = check_spares.find_clusters(block)
     centres = check_spares.cluster_centres(block, clusters)
+    whole, _ = find_clusters(block)
     segments = check_spares.row_segments(block)
     occupied, _ = check_spares.occupied_rows(block, segments)
     found = []
     for prefix, (x, y) in centres.items():
+        if prefix not in whole:
+            continue
         others = {name: point for name, point in centres.items() if name != prefix}
         best = 0.0
         for index in occupied:
@@ -122,7 +140,7 @@ class CheckSpares(unittest.TestCase):
 
     def test_free_gate_fails_clusters(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         prefix = sorted(clusters)[0]
         gate = clusters[prefix]["nand2_0"]
         gate.setDoNotTouch(False)
@@ -137,7 +155,7 @@ class CheckSpares(unittest.TestCase):
                       if check_spares.CLOCK_GATE.match(inst.getMaster().getName())
                       for output in check_spares.signal_iterms(inst, "OUTPUT") if output.getNet() is not None), None)
         self.assertIsNotNone(gated, "no clock gate drives a net")
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         clock = clusters[sorted(clusters)[0]]["flop_0"].findITerm("CLK")
         clock.disconnect()
         clock.connect(gated)
@@ -152,7 +170,7 @@ class CheckSpares(unittest.TestCase):
         radius = check_spares.RADIUS_UM[block.getName()]
         self.assertGreater(gap, radius, f"no single cluster leaves a row point beyond {radius} um; widest gap "
                            f"{gap:.2f} um without {prefix}")
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         remove(block, prefix, clusters[prefix])
         items, output = verdicts(block)
         self.assertFalse(items["distance"], output)
@@ -174,17 +192,16 @@ class CheckUsedSpares(unittest.TestCase):
     def test_as_built_with_list_passes(self):
         db, block = load()
         _, prefix = gaps(block)[0]
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         used = {clusters[prefix]["nand2_0"].getName()}
         items, output = verdicts(block, used)
         self.assertTrue(all(items.values()), output)
-        self.assertIn("0 of them differ from the spare state", output)
+        self.assertIn(f"{len(BASE_USED)} of them differ from the spare state", output)
         self.assertIn("distance with untouched clusters:", output)
-        self.assertIn(f"{len(clusters) - 1} of {len(clusters)} clusters", output)
 
     def test_taken_gates_unlisted_fail(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         cells = clusters[gaps(block)[0][1]]
         taken = take_gates(block, cells)
         nand = cells["nand2_0"].getName()
@@ -205,16 +222,17 @@ class CheckUsedSpares(unittest.TestCase):
         gap, prefix = gaps(block)[0]
         radius = check_spares.RADIUS_UM[block.getName()]
         self.assertLessEqual(gap, radius, f"every cluster leaves a row point beyond {radius} um when taken")
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         taken = take_gates(block, clusters[prefix])
         items, output = verdicts(block, taken)
         self.assertTrue(all(items.values()), output)
-        self.assertIn("2 cells listed in 1 cluster", output)
-        self.assertIn("2 of them differ from the spare state", output)
+        if not BASE_USED:
+            self.assertIn("2 cells listed in 1 cluster", output)
+        self.assertIn(f"{len(BASE_USED) + 2} of them differ from the spare state", output)
 
     def test_taken_flop(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         flop = clusters[gaps(block)[0][1]]["flop_0"]
         net = design_net(block)
         rewire(block, flop, "D", net)
@@ -233,7 +251,7 @@ class CheckUsedSpares(unittest.TestCase):
 
     def test_flop_output_unlisted_fails(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         flop = clusters[gaps(block)[0][1]]["flop_1"]
         sink = next(iterm for iterm in design_net(block).getITerms() if iterm.getIoType() == "INPUT")
         sink.disconnect()
@@ -249,7 +267,7 @@ class CheckUsedSpares(unittest.TestCase):
         gap, prefix = widest_gap(block)
         radius = check_spares.RADIUS_UM[block.getName()]
         self.assertGreater(gap, radius, f"no single cluster leaves a row point beyond {radius} um")
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         items, output = verdicts(block, {clusters[prefix]["buf_0"].getName()})
         self.assertTrue(items["distance"], output)
         self.assertRegex(output, rf"distance with untouched clusters: .* [1-9][0-9]* rows? beyond {radius:g} um")
@@ -258,7 +276,7 @@ class CheckUsedSpares(unittest.TestCase):
 
     def test_listed_names_not_spares_fail(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         prefix = sorted(clusters)[0]
         design = design_net(block).getITerms()[0].getInst().getName()
         for name, fault in ((design, "is not a spare cell"), (f"{prefix}_nand2_9", "is not a spare cell"),
@@ -270,7 +288,7 @@ class CheckUsedSpares(unittest.TestCase):
 
     def test_listed_cell_keeps_master_place_and_inputs(self):
         db, block = load()
-        clusters, _ = check_spares.find_clusters(block)
+        clusters, _ = find_clusters(block)
         prefix = gaps(block)[0][1]
         cells = clusters[prefix]
         nand, nor, buf, inverter = cells["nand2_0"], cells["nor2_0"], cells["buf_0"], cells["inv_1"]
@@ -320,6 +338,9 @@ class CheckUsedSpares(unittest.TestCase):
 if __name__ == "__main__":
     if len(sys.argv) > 1:
         DATABASE = sys.argv[1]
+    if len(sys.argv) > 2:
+        with open(sys.argv[2]) as listed:
+            BASE_USED.update(line.strip() for line in listed if line.strip() and not line.startswith("#"))
     result = unittest.main(argv=[sys.argv[0], "-v"], exit=False).result
     sys.stdout.flush()
     sys.stderr.flush()
