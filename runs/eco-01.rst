@@ -3,8 +3,13 @@ eco-01: the section builder's fix in metal only on release 1.2
 
 The first full pass of release 1.3's ECO, on release 1.2's routed
 partition and top as built by ``clean-09`` (``e60c354``), copied into the
-working build. It took five routes to reach a mapping that met timing and
-the routing rules. The sign-off runs below are those of the last one.
+working build, with the scripts of ``3f3db5a``. It took five routes to reach
+a mapping that met timing and the routing rules. The sign-off runs below are
+those of the last one. Its partition step ran through ``make
+slice-section-eco`` until the release step, which stopped on a name left out
+of ``eco_wires.py``; after the fix the release step and the final stages
+(``do-6_final.sdc do-6_report do-gds``) were run by hand with the same
+commands, and the later steps with ``ECO_SLICE_STEP=`` set empty.
 
 The patch and its mapping
 -------------------------
@@ -141,9 +146,34 @@ clusters, all 40 clusters whole in their cells and places, 23.26 um to the
 nearest cluster as before, and 38.23 um to the nearest untouched one
 (reported, 313 rows beyond 25 um).
 
-Not run here
-------------
+The top and flat timing
+-----------------------
 
-This record covers the partition. The top and flat timing on the fixed
-partition follow in the same build, and the release run of 1.3 is still to
-come from a clean checkout.
+``make top-eco-views`` copied release 1.2's routed top into its own
+variant, byte for byte in its database, netlist and DEF, merged the fixed
+partition's GDS and wrote the top's views. ``signoff run
+signoff/uac_eco.toml -j 8 --record`` took 52 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       24 of 24 items passed, 78 s
+   PASS  drc          3 of 3 items passed, 3133 s
+   PASS  levels       1 of 1 items passed, 0 s
+   figures: ... power_mw=284.27 ... setup_slack_ns=0.026922 hold_slack_ns=0.001886 ...
+   SIGNOFF PASS uac_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ``[frozen]`` table of the top starts from release 1.2's DEF, because
+sign-off refuses a start that is the final database itself, and the copy is
+that file byte for byte. ``make flat-eco`` (2 jobs, 20 minutes) gave ``FLAT
+PASS``: setup +26.92 / +105.12 / +144.15 ps and hold +20.12 / +9.14 /
++1.89 ps at SS / TT / FF, every partition at +28.9 to +29.0 ps inside.
+
+The own checks were run one by one on the fixed databases, each passing:
+both floorplan checks, both spare checks (the partition's with the used
+list) and the bad-input test on both, SLVT (20.16% assembled), IR split
+(0.63% and 1.03% on VDD, 1.65% in sum), scan shift through all 36 chains
+(38 checks), bus layers, the assembled GDS, the clock report (498.8 ps
+spine and 491.9 ps partitions at SS, port registers -14.4 to +27.9 ps),
+spine latency, four-state reset, section waits and ``zero-tail`` on the
+ECO's design file. ``make signoff`` runs them all in one go; it has not run
+on the fix yet.

@@ -58,3 +58,5 @@ clean-08,2026-12-25,0b48b58,uac,final,26.9,0.0,1.9,0,0,22526,3293
 clean-09,2026-12-25,e60c354,uac_slice,final,29.4,0.0,2.0,0,0,55178,7953
 clean-09,2026-12-25,e60c354,uac,final,26.9,0.0,1.9,0,0,22526,3293
 drt-01,2026-12-25,e60c354,uac,route,,,,,,,
+eco-01,2026-12-26,3f3db5a,uac_slice,final,28.9,0.0,1.5,0,0,55178,7953
+eco-01,2026-12-26,3f3db5a,uac,final,26.9,0.0,1.9,0,0,22526,3293

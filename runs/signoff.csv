@@ -15,6 +15,22 @@ uac,setup_slack_ns,0.026922
 uac,synth_cells,10713
 uac,timed_endpoints,17580
 uac,wire_length_um,548951
+uac_eco,bench_alloc_cycles,66
+uac_eco,bench_cycles,104355
+uac_eco,bench_lost_groups,0
+uac_eco,bench_subcarrier_cycles,8
+uac_eco,cell_area_um2,3292.67
+uac_eco,core_area_um2,242012
+uac_eco,die_area_um2,244676
+uac_eco,excepted_endpoints,0
+uac_eco,exceptions,2
+uac_eco,hold_slack_ns,0.001886
+uac_eco,period_ns,1
+uac_eco,power_mw,284.267
+uac_eco,setup_slack_ns,0.026922
+uac_eco,synth_cells,10713
+uac_eco,timed_endpoints,17580
+uac_eco,wire_length_um,548951
 uac_slice,bench_alloc_cycles,66
 uac_slice,bench_cycles,104355
 uac_slice,bench_lost_groups,0
