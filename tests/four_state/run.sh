@@ -44,27 +44,8 @@ for file in $MODELS $DESIGN $HERE/uac_four_state_tb.sv; do
   fi
 done
 
-# RTL in the order of the design file, globs sorted as in the Makefile. A pattern that
-# matches nothing fails, and so does a module defined twice.
-if ! RTL=$(python3 - "$DESIGN" 2>&1 <<'EOF'
-import glob, json, re, sys
-sources = []
-defined = {}
-for pattern in json.load(open(sys.argv[1]))["files"]:
-    files = sorted(glob.glob(pattern))
-    if not files:
-        sys.exit(f"{pattern} matches no file (the ECO's copy is written by make eco-rtl)")
-    for name in files:
-        if name in sources:
-            continue
-        for module in re.findall(r"^\s*module\s+(\w+)", open(name).read(), re.M):
-            if module in defined:
-                sys.exit(f"module {module} is defined in both {defined[module]} and {name}")
-            defined[module] = name
-        sources.append(name)
-print(" ".join(sources))
-EOF
-); then
+# RTL in the order of the design file
+if ! RTL=$(python3 tests/design_sources.py "$DESIGN" 2>&1); then
   result 1 "file list of $DESIGN: $RTL"
   finish
 fi

@@ -62,29 +62,8 @@ for case in $CASES; do
   done
 done
 
-# RTL and bench in the order of the design file, globs sorted as in the Makefile. A pattern
-# that matches nothing fails, and so does a module defined twice, because the build below
-# silences duplicate modules and would keep one of them without a word.
-if ! SOURCES=$(python3 - "$DESIGN" 2>&1 <<'EOF'
-import glob, json, re, sys
-design = json.load(open(sys.argv[1]))
-sources = []
-defined = {}
-for pattern in design["files"] + design["bench"]["files"]:
-    files = sorted(glob.glob(pattern))
-    if not files:
-        sys.exit(f"{pattern} matches no file (the ECO's copy is written by make eco-rtl)")
-    for name in files:
-        if name in sources:
-            continue
-        for module in re.findall(r"^\s*module\s+(\w+)", open(name).read(), re.M):
-            if module in defined:
-                sys.exit(f"module {module} is defined in both {defined[module]} and {name}")
-            defined[module] = name
-        sources.append(name)
-print(" ".join(sources))
-EOF
-); then
+# RTL and bench in the order of the design file
+if ! SOURCES=$(python3 tests/design_sources.py "$DESIGN" --bench 2>&1); then
   result 1 "sources of $DESIGN: $SOURCES"
   finish
 fi
