@@ -408,7 +408,10 @@ judged it with the sign-off command's checks named below.
        a cycle ahead, so that ``chunk_emit``, which arrives late, passes two
        spare gates before a flop.
      - ``eco-01``: the compare points that changed, the spare cells used and
-       the slack of the paths through the fix
+       the slack of the paths through the fix; ``tests/zero_tail``'s end of
+       ``PAYLOAD``, which finds the section leaving ``PAYLOAD`` in the same
+       cycle as in release 1.2 in all 3,685 groups of the other ten runs of
+       the sign-off bench, and fails on ``reads_last`` held at 0
    * - F3
      - The spare check fails on every spare cell that the ECO takes, so
        ``make signoff`` could never pass.

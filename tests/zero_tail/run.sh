@@ -1,6 +1,6 @@
 #!/bin/sh
 # Top-level bench on the zero_tail case; prints one line per check and "N passed, N failed"
-# usage: [DESIGN=designs/uac_eco.json] [BAD=early_end] tests/zero_tail/run.sh [case ...]
+# usage: [DESIGN=designs/uac_eco.json] [BAD=early_end|reads_last_stuck] tests/zero_tail/run.sh [case ...]
 # (zero_tail by default, designs/uac.json by default; ROOT and WORK may be set)
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
@@ -34,7 +34,7 @@ finish() {
 }
 
 case $BAD in
-  "" | early_end) ;;
+  "" | early_end | reads_last_stuck) ;;
   *)
     result 1 "unknown bad input $BAD"
     finish
@@ -47,7 +47,7 @@ for tool in verilator make python3 timeout patch; do
   fi
 done
 cd "$ROOT" || exit 1
-for file in $MODELS $PROBE $HERE/early_end.patch $DESIGN; do
+for file in $MODELS $PROBE $HERE/early_end.patch $HERE/reads_last_stuck.patch $DESIGN; do
   if [ ! -f "$file" ]; then
     result 1 "missing $file"
     finish
@@ -71,16 +71,17 @@ result 0 "sources of $DESIGN, $(echo $SOURCES | wc -w) files, uac_slice_section 
 
 mkdir -p "$WORK"
 
-# The bad input ends PAYLOAD on the word count alone, as a fix that did not wait for the
-# group's reads would.
+# Bad inputs: early_end ends PAYLOAD on the word count alone, as a fix that did not wait
+# for the group's reads would; reads_last_stuck holds the fix's reads_last at 0, so that
+# PAYLOAD ends a cycle late on every group without the fault.
 folder=$WORK
-if [ "$BAD" = early_end ]; then
-  folder=$WORK/early_end
+if [ -n "$BAD" ]; then
+  folder=$WORK/$BAD
   section=$(echo $SOURCES | tr ' ' '\n' | grep '/uac_slice_section\.sv$')
   mkdir -p "$folder"
-  if ! patch --quiet --forward -r - -o - "$section" "$HERE/early_end.patch" < /dev/null \
+  if ! patch --quiet --forward -r - -o - "$section" "$HERE/$BAD.patch" < /dev/null \
       > "$folder/uac_slice_section.sv" 2> "$folder/patch.log"; then
-    result 1 "early_end.patch does not apply to $section: $(head -n 1 "$folder/patch.log")"
+    result 1 "$BAD.patch does not apply to $section: $(head -n 1 "$folder/patch.log")"
     finish
   fi
   SOURCES=$(echo "$SOURCES" | sed "s|$section|$folder/uac_slice_section.sv|")
@@ -135,6 +136,17 @@ print(next((run for run in runs if run.split()[0] == "+case=" + sys.argv[2]), ""
     else
       result 1 "zero_tail window: the next allocation never waited during the reads after a last word ($tails groups with reads after it)"
     fi
+  fi
+
+  # The end of PAYLOAD, judged by the probe in every slice
+  probes=$(grep -c "^ENDS " "$log")
+  checked=$(grep "^ENDS " "$log" | awk '{n += $3} END {print n + 0}')
+  wrong=$(grep "^ENDS " "$log" | awk '{n += $5 + $7} END {print n + 0}')
+  if [ "$probes" = 8 ] && [ "$wrong" = 0 ] && [ "$checked" -gt 0 ]; then
+    result 0 "$case end of PAYLOAD: $checked groups ended a cycle after their last word and last read, in 8 slices"
+  else
+    result 1 "$case end of PAYLOAD: $probes of 8 probes reported, $checked ends in time, $wrong late or early"
+    grep -E "^(LATE|EARLY) " "$log" | head -n 12 | sed "s/^/  /"
   fi
 done
 
