@@ -60,3 +60,5 @@ clean-09,2026-12-25,e60c354,uac,final,26.9,0.0,1.9,0,0,22526,3293
 drt-01,2026-12-25,e60c354,uac,route,,,,,,,
 eco-01,2026-12-26,3f3db5a,uac_slice,final,28.9,0.0,1.5,0,0,55178,7953
 eco-01,2026-12-26,3f3db5a,uac,final,26.9,0.0,1.9,0,0,22526,3293
+clean-10,2026-12-26,17c9928,uac_slice,final,28.9,0.0,1.5,0,0,55178,7953
+clean-10,2026-12-26,17c9928,uac,final,26.9,0.0,1.9,0,0,22526,3293
