@@ -15,7 +15,11 @@ metal-only fix takes its spare cells.
 Figures that only a flow run can give (insertion delay, slack, IR drop, cell
 count) are kept in the run records, see ``runs/README.rst``. The figures
 below are those of release 1.2, signed off by one clean ``make signoff``
-(run ``clean-09``), unless a figure names another run.
+(run ``clean-09``), unless a figure names another run. Release 1.3, signed
+off by run ``clean-10``, changes only the partition's M1 to M4; its clock
+and port figures equal ``clean-09``'s, its power is within 0.1 mW of them,
+and the figures that moved are given with ``clean-10`` in the sections on
+the fix and on margins by path class.
 
 Deliverables
 ------------
@@ -657,7 +661,7 @@ upper half borrows from a flag that holds "lower half at 0" a cycle ahead,
 because ``chunk_emit`` comes late in the cycle and the spare gates are
 slow.
 
-.. list-table:: Spare cells that the fix takes (run ``eco-01``)
+.. list-table:: Spare cells that the fix takes (runs ``eco-01`` and ``clean-10``, the same cells)
    :header-rows: 1
 
    * - Cluster
@@ -711,12 +715,23 @@ output at either level.
 folders, with the full path of every figure beside them. It times setup at
 SS and hold at FF in both modes as sign-off does, on the same database,
 parasitics, libraries and SDC, and fails unless its worst slack of each
-mode and corner equals sign-off's and falls in one of the classes. The
-figures below are those of release 1.2 (run ``clean-09``), and
+mode and corner equals sign-off's and falls in one of the classes. ``make
+timing-classes-eco`` does the same for the sign-off runs of release 1.3's
+configurations, ``uac_slice_eco`` and ``uac_eco``. The figures below are
+those of release 1.3 (run ``clean-10``), and
 ``scripts/timing_class_tables.py`` writes the two tables from its reports.
 Register names are given without the synthesis suffix.
 
-.. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-09``
+Release 1.2's figures (run ``clean-09``) differ from them by less than
+1 ps in every class. In the partition the largest changes are the setup
+from register to register, +29.40 ps then, the hold from input to register,
++2.02 ps then, and the hold into ``scan_out``, +46.67 ps then. Its worst
+hold on a scan link from flop to flop was +7.09 ps, from
+``u_smp_mem/read_data[32]`` to ``u_frontend/u_parser/decide_p0[1]``; it is
+now a link from a spare flop that the fix took. At the top no figure moved
+by more than 0.6 ps.
+
+.. list-table:: ``uac_slice``, setup at SS and hold at FF (ps), run ``clean-10``
    :header-rows: 1
 
    * - Class
@@ -727,21 +742,21 @@ Register names are given without the synthesis suffix.
      - Worst hold path
    * - Register to register
      - func
-     - +29.40
+     - +28.95
      - ``u_backend/u_estimates/read_select[0]`` to ``u_backend/u_allocator/g_half[1].reach_held[5]``
      - +6.29
      - ``u_frontend/u_estimator/estimate_power[20]`` to ``u_backend/u_estimates/g_buffer[2].g_prb[5].power_held[20]``
    * - Input to register
      - func
-     - +33.66
+     - +33.37
      - ``bc_data[55]`` to ``u_frontend/u_ingress/in_data[55]``
-     - +2.02
+     - +1.46
      - ``bc_data[14]`` to ``u_frontend/u_ingress/in_data[14]``
    * - Register to output
      - func
-     - +52.45
+     - +52.38
      - ``u_backend/u_return/ret_data[4]`` to ``ret_data[4]``
-     - +49.94
+     - +50.48
      - ``u_backend/u_return/ret_last`` to ``ret_last``
    * - Into the SRAMs
      - func
@@ -751,55 +766,55 @@ Register names are given without the synthesis suffix.
      - ``u_frontend/u_config/write_data[9]`` to ``u_prm_mem/u_macro/wd_in[9]``
    * - Out of the SRAMs
      - func
-     - +609.04
+     - +609.12
      - ``u_prm_mem/u_macro/rd_out[83]`` to ``u_prm_mem/read_data[83]``
-     - +196.30
+     - +196.26
      - ``u_prm_mem/u_macro/rd_out[4]`` to ``u_prm_mem/read_data[4]``
    * - Scan link, flop to flop
      - shift
-     - +9,630.91
+     - +9,630.83
      - ``u_frontend/u_ring_writer/smp_write_data[12]`` to ``u_frontend/u_config/eaxc_base[5]``
-     - +7.09
-     - ``u_smp_mem/read_data[32]`` to ``u_frontend/u_parser/decide_p0[1]``
+     - +7.30
+     - ``spare_155_10_flop_1`` to ``u_backend/u_return/g_entry[2].held[44]``
    * - Scan link from ``scan_in``
      - shift
-     - +5,299.38
+     - +5,299.39
      - ``scan_in[2]`` to ``u_frontend/u_ingress/in_data[47]``
-     - +8.43
+     - +7.89
      - ``scan_in[0]`` to ``u_backend/u_quantizer/field[18]``
    * - Scan link to ``scan_out``
      - shift
-     - +5,284.63
+     - +5,284.75
      - ``u_frontend/u_ingress/in_data[41]`` to ``scan_out[1]``
-     - +46.67
+     - +47.54
      - ``u_backend/u_return/ret_data[20]`` to ``scan_out[2]``
    * - Scan link, flop to flop
      - func, not used
-     - +630.91
+     - +630.83
      - as in shift
-     - +7.09
+     - +7.30
      - as in shift
    * - Scan link from ``scan_in``
      - func, not used
-     - +49.38
+     - +49.39
      - as in shift
-     - +8.43
+     - +7.89
      - as in shift
    * - Scan link to ``scan_out``
      - func, not used
-     - +34.63
+     - +34.75
      - as in shift
-     - +46.67
+     - +47.54
      - as in shift
 
-Sign-off's worst setup of the partition, +29.40 ps in the functional mode,
+Sign-off's worst setup of the partition, +28.95 ps in the functional mode,
 is a functional path from register to register, from the estimates' read
 select into the allocator. The scan link from ``scan_in[2]``, the worst path
 of release 1.1 with +4.07 ps as the functional mode timed it, now has
-+49.38 ps there. The worst hold, +2.02 ps on ``bc_data[14]`` into the
++49.39 ps there. The worst hold, +1.46 ps on ``bc_data[14]`` into the
 ingress register, is a functional path and the same in both modes.
 
-.. list-table:: ``uac``, setup at SS and hold at FF (ps), run ``clean-09``
+.. list-table:: ``uac``, setup at SS and hold at FF (ps), run ``clean-10``
    :header-rows: 1
 
    * - Class
@@ -828,15 +843,15 @@ ingress register, is a functional path and the same in both modes.
      - ``u_egress/out_data[113]`` to ``out_data[113]``
    * - Into the partitions
      - func
-     - +353.46
+     - +353.51
      - ``u_return1/slice_credit`` to ``u_slice1/ret_credit``
-     - +47.60
+     - +47.29
      - ``u_tap0/bc_data[64]`` to ``u_slice1/bc_data[64]``
    * - Out of the partitions
      - func
-     - +309.74
+     - +309.19
      - ``u_slice0/ret_data[13]`` to ``u_return0/merge_data[13]``
-     - +47.39
+     - +47.43
      - ``u_slice7/ret_last`` to ``u_return7/merge_last``
    * - Scan link, flop to flop
      - shift

@@ -116,7 +116,7 @@ def signed(value):
 
 def main():
     parser = argparse.ArgumentParser(description="worst slack by path class of one level from its sign-off run")
-    parser.add_argument("level", help="uac_slice or uac")
+    parser.add_argument("level", help="uac_slice or uac, or the ECO's uac_slice_eco or uac_eco")
     parser.add_argument("--signoff", help="the level's sign-off folder (build/signoff/LEVEL)")
     parser.add_argument("--config", help="sign-off configuration, for the modes and SDC (signoff/LEVEL.toml)")
     parser.add_argument("--figures", help="sign-off figures to match (SIGNOFF/report.json)")
