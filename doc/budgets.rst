@@ -43,7 +43,9 @@ Budgets
      - 750
      - 0
    * - ``rst_n``
-     - reset pipeline register at the pair to the slice's reset register
+     - slice reset stage (``u_reset``'s ``slice_rst_n``, one register in the
+       middle of the core that drives all eight slices) to the slice's reset
+       register
      - func, shift
      - 750
      - 0

@@ -140,7 +140,8 @@ Layers
 
 Partitions route on M1 to M6 and the top on M2 to M7, while M8 and M9 carry
 the top's power mesh. The top's pins at the south and north edges are on M5
-and M7, and the partitions' pins are on M4 and M6 along their spine edge.
+and M7. The partitions' signal and clock pins are on M4 along their spine
+edge, and their only M6 pins are the supply pins.
 
 The top's M7 power straps run over the whole die, 0.544 um wide in pairs
 0.8 um apart at a pitch of 10.8 um, and land on the partitions' M6 supply
@@ -656,9 +657,6 @@ Latency
 Open points
 -----------
 
-* The ``out_ready`` path into the egress bank does not meet setup at SS and
-  hold at FF together. See ``signoff/pending`` and the run records for the
-  window in numbers.
 * The first reset hop (477 um), the hop from the slice stage to the north
   stage (469 um) and the return hops of pair 0 (378 um) are longer than the
   architecture's guide of about 370 um. They keep most of the cycle, and the

@@ -188,8 +188,9 @@ Found while writing the specification
        lost 56 groups.
      - high
      - The allocator computes the same greedy widths by a search for the
-       priority of the last bit spent, in at most 60 cycles. This changes the
-       plan's allocator, and the equivalence argument is in the design plan.
+       priority of the last bit spent, in the fixed time that the design
+       plan's Allocator section gives. This changes the plan's allocator, and
+       the equivalence argument is in the design plan.
      - ``burst``, ``workload`` (``alloc_cycles`` figure), the allocator's unit
        bench against the step-by-step rule
    * - P5

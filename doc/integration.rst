@@ -99,8 +99,8 @@ Every signal pin but the clock lies within the spine's span of its edge,
 M6 near the middle of the west edge, in the channel between pairs 1 and 2
 (y 453.57 um, channel 449.28 to 457.92 um). ``in_data`` and ``out_data`` are placed as
 groups in bit order, so the FFT and the MAC see the bus in order across the
-edge. The partitions' own pins all lie on their spine-facing edge, on M4 and
-M6, and ``doc/bus_plan.rst`` gives their heights.
+edge. The partitions' own signal and clock pins all lie on their
+spine-facing edge, on M4, and ``doc/bus_plan.rst`` gives their heights.
 
 .. list-table::
    :header-rows: 1

@@ -79,7 +79,8 @@ Top ports
 
 While ``out_valid`` is 1 and ``out_ready`` is 0, ``out_valid``, ``out_keep``,
 ``out_last`` and ``out_data`` hold their values. ``out_valid`` never falls
-without a transfer. An output lane word whose ``out_keep`` bit is 0 is zero.
+without a transfer. An output lane word whose ``out_keep`` bit is 0 is zero,
+and its ``out_last`` bit is 0.
 
 Ingress packets
 ---------------
@@ -277,8 +278,9 @@ Allocation
    The group budget is ``Bg = floor(B * n / 8)``. Every present
    component-PRB starts at its width floor. If the floors add up to more than
    ``Bg``, the widths stay at the floors and ``floors_over_budget`` counts the
-   group. Such a group is sized by its floors, so its section can exceed the
-   size that ``Bg`` implies, up to 184 words after the header. Otherwise
+   group. Only groups that are coded are counted. Such a group is sized by
+   its floors, so its section can exceed the size that ``Bg`` implies, up to
+   184 words after the header. Otherwise
    ``Bg`` minus the sum of floors steps follow. In each step
    the present component-PRB with the highest priority
    ``L + offset - 2 * width`` among those with width below 15 gains one bit,
@@ -363,7 +365,7 @@ Header word
      - 0
    * - ``[8:0]``
      - ``Bg``
-     - number of groups lost in the run, at most 511
+     - number of groups lost in the run, 511 for a longer run
      - 0
 
 The eAxC id on the egress is the slice's eAxC base plus the slice index,
@@ -394,9 +396,13 @@ building or sending, so the status section never splits another section, and
 never comes between a LOST section and the DATA section that follows it. A
 second request before the first is served is merged with it. A request is
 served when the header word of its status section is built, and a later
-request asks for a new section. The counters
-are read when the status section is built. To read settled values, send
-STATUS_REQ when the slice is idle.
+request asks for a new section. The status section is built once the last
+word of the section ahead of it is in the slice's eight-word output FIFO, so
+``sections`` may not yet count that section. A group's LOST and DATA sections
+are being built from the cycle in which its widths leave the allocator, and a
+request that comes earlier is served ahead of them. The counters are read
+when the status section is built. To read settled values, send STATUS_REQ
+when the slice is idle.
 
 .. list-table::
    :header-rows: 1
@@ -431,8 +437,9 @@ STATUS_REQ when the slice is idle.
 
 Every counter is 16 bits, counts up from 0 after reset and stops at 65535.
 ``alloc_cycles_max`` is the largest number of cycles that one allocation has
-taken, from the cycle in which the group's estimates are complete to the
-cycle in which its widths are ready. It is an implementation figure and is
+taken, from the cycle in which the allocator takes up the group, its
+estimates complete and the previous group's widths taken, to the cycle in
+which its widths are ready. It is an implementation figure and is
 not predicted by the reference model. ``sections`` counts a DATA or LOST
 section when its last word leaves the slice.
 
@@ -440,11 +447,13 @@ Egress
 ------
 
 The egress carries two lanes. Each lane carries whole sections, one at a
-time, so the words of a section are contiguous on its lane. A section starts
-on whichever lane is free first, and the two lanes move together, so two
-sections of the same slice can leave in either order. A DU matches sections
-by their header fields, not by their order. A slice builds its sections in
-stream order, and its sections are given lanes in that order.
+time, so no word of another section comes between the words of a section on
+its lane. A lane can carry no word (``out_keep[k]`` at 0) in beats inside a
+section. A section starts on whichever lane is free first, and the two lanes
+move together, so two sections of the same slice can leave in either order. A
+DU matches sections by their header fields, not by their order. A slice
+builds its sections in stream order, and its sections are given lanes in that
+order.
 
 Partition ports
 ---------------
@@ -521,7 +530,7 @@ Errors and limits
      - ``hunt_beats``
    * - A group whose matrix, parameters or budget have not been committed since
        reset
-     - Dropped, no section
+     - Dropped, no section. It neither ends nor joins a run of lost groups
      - ``unconfigured_groups``
    * - Floors that add up to more than ``Bg``
      - Widths stay at the floors
@@ -533,13 +542,18 @@ Errors and limits
        header. A group already started is finished with zero samples in place
        of those not received, and keeps its section. A configuration packet
        abandoned this way is not acted on
-     - ``input_overflows``, one count per dropped beat
+     - ``input_overflows``, one count per dropped beat. A dropped beat counts
+       in no other counter
    * - A group whose first sample finds too little room in the SMP ring for all
        of its words, or three earlier groups of its slice still waiting for
        the allocator
      - The whole group is dropped. Consecutive dropped groups form one run,
        which is sent as one LOST section just ahead of the next accepted
-       group's DATA section
+       group's DATA section. The SMP ring holds 256 words, and a group takes
+       3 + 12n of them. A group's words are freed as its section is built:
+       the header and parameter words with its DATA header word, and each
+       sample word as it is read for packing. A group without payload frees
+       all of its sample words at once, with its last side-information word
      - ``lost_groups``
 
 A run of lost groups that is still open, because no group has been accepted

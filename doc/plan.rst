@@ -60,7 +60,7 @@ register bank at the north pins sends both lanes together under
      - One write every 8 cycles
    * - Allocator
      - Greedy widths by a search for the priority of the last bit spent
-     - At most 60 cycles a group
+     - One group at a time, in the time that `Allocator`_ gives
    * - Quantizer and packer
      - Exponent, round and saturate, pack most significant bit first
      - One subcarrier and at most one word a cycle
@@ -89,8 +89,9 @@ A full group of eight PRBs is 96 subcarriers. At the line rate it arrives in
      - 1,046
    * - Group arrival at one beat in 8 cycles
      - 768
-   * - Allocation, search and hand-out of tied bits
-     - 60 at most after the last parameter word
+   * - Allocation, search and hand-out of tied bits, from the group's last
+       parameter word to its widths (`Allocator`_)
+     - 61
    * - One section, 1 + 4 + 144 words
      - 149
    * - Eight sections on two lanes
@@ -119,11 +120,28 @@ comparison matrix. It met the slow corner with 44 ps to spare but took 418
 cycles a group and 16,300 cells, and at one beat in 8 cycles on every tag
 the third and fourth pairs of slices started their sections after the
 next-but-one group had arrived, which then found no ring room and was lost
-(56 groups in the burst run). The search gives the same widths in at most 60
-cycles with 5,500 cells. Its unit bench compares it with the step-by-step
+(56 groups in the burst run). The search gives the same widths with 5,500
+cells. Its unit bench compares it with the step-by-step
 rule on 3,011 random groups with ties, caps, floors above the budget and
 absent PRBs. The egress needs 596 of every 1,046 cycles at the line rate,
 and 596 of every 768 at the maximum rate, so the lanes keep up in both cases.
+
+The allocator's time is counted from the cycle in which the group's second
+parameter word comes out of the SMP ring to the cycle in which its widths are
+ready. It is fixed by the state machine at 61 cycles: 3 for the floors, 21 for
+the seven search steps of 3 cycles, 4 for the widths at and below the
+threshold, 32 for the walk that hands out the tied bits in index order, and the
+cycle that enters the done state. When the floors alone exceed ``Bg`` the
+widths are ready 4 cycles after the parameter word. The status counter
+``alloc_cycles_max`` counts from an earlier cycle, the one in which the loader
+starts reading the group's header and parameter words from the ring, once the
+group's estimates are complete and the allocator has handed its previous
+widths on. Granted at once, the three reads bring the second parameter word 5
+cycles later, so the counter reads 61 + 5 = 66 (the workload run of the
+sign-off bench in ``clean-10``). Ring writes go ahead of these reads, so the
+counter reads one more for every cycle in which a write holds a read up, and
+a run of writes, such as the zero words that pad a group cut by an input
+overflow, can hold them up for many cycles.
 
 SMP ring
 ~~~~~~~~
@@ -133,11 +151,13 @@ one word per subcarrier. A full group is 99 words. At the line rate one group
 is being written while the previous one waits for allocation and packing, so
 the ring holds two groups, 198 words, at its peak. The 256-word ring
 therefore has room for two full groups and the start of a third, and a group
-starts only when all of its words fit. With the allocation done 60 cycles
-after a group's last sample, the eight sections of a group leave within about
-710 cycles even at one beat in 8 cycles on every tag, before the next-but-one
-group's first sample at 768. When the egress stalls for long, the third group
-finds no room and is lost.
+starts only when all of its words fit. At one beat in 8 cycles on every tag
+the next-but-one group's first sample comes 768 cycles after a group's last
+sample. In that time the group's estimates complete, the loader and the
+allocator take 66 cycles on the measure of ``alloc_cycles_max``, and the
+eight sections take 596 cycles on two lanes, which leaves 106 cycles for the
+estimates to complete and for the words to pass the return path. When the
+egress stalls for long, the third group finds no room and is lost.
 
 Credits
 ~~~~~~~

@@ -1,4 +1,4 @@
-# Partition pins on the spine (west) edge only, on M4 and M6. bc_* take the lower
+# Partition pins on the spine (west) edge only, on M4. bc_* take the lower
 # half of the edge, next to the input register. ret_* stand level with the SMP
 # memory's read pins, where the packer and output register sit. clk, rst_n and
 # scan_en sit between the two, near the centre of the partition.

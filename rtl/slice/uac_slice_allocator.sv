@@ -4,7 +4,7 @@
 // the order of falling priority, lowest index first on a tie, until Bg is reached. We find the
 // threshold T, the priority of the last bit spent, by a binary search on the sum of the widths
 // that each threshold gives, set every component to its width above T, and hand the bits left
-// at T out in index order. The result equals the step-by-step rule in about 30 cycles.
+// at T out in index order: the step-by-step rule's result, 61 cycles after the last parameter word.
 module uac_slice_allocator
   import uac_pkg::*;
 (
