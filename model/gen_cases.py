@@ -756,10 +756,37 @@ def mid_packet(timeline, cycle, tags):
     return True
 
 
+def exact_floors(rng, total):
+    """32 floors of 0 to 15 that add up to total, spread around the mean."""
+    floors = [total // 32 + (j < total % 32) for j in range(32)]
+    for _ in range(64):
+        give, take = rng.randrange(32), rng.randrange(32)
+        step = rng.randint(1, 3)
+        if give != take and floors[give] - step >= 0 and floors[take] + step <= 15:
+            floors[give] -= step
+            floors[take] += step
+    assert sum(floors) == total
+    return floors
+
+
+def exact_fit(carrier, rng, group, budget_value, prbs=8):
+    """Floors of the group that fill its budget exactly, with the offsets kept."""
+    offsets = carrier.parameters[group][0]
+    carrier.parameters[group] = (offsets, exact_floors(rng, coding.group_budget(budget_value, prbs)))
+
+
 def case_reset():
     rng = random.Random(1008)
     timeline = Timeline()
     carriers = [Carrier(rng, range(8)) for _ in range(8)]
+    # The first group that each slice codes after power-up has floors that fill its budget
+    # exactly, so the allocator searches with no bit to spare. Both runs of the case start
+    # from a random state, so a result taken from a register that such a group leaves
+    # unwritten shows in the section. The floors come from a generator of their own, so the
+    # other draws of the case are unchanged.
+    fit_rng = random.Random(1014)
+    for tag in range(4):
+        exact_fit(carriers[tag], fit_rng, 0, 384)
 
     def traffic(symbol, prbs):
         streams = []
@@ -813,6 +840,8 @@ def case_reset():
             stream.send(carrier.symbol(3, 0, 8), MAX_RATE)
         else:
             carrier.renew(range(2))
+            if tag >= 4:
+                exact_fit(carrier, fit_rng, 0, 96 * (tag % 4 + 1))
             beats = carrier.load(range(2)) + budget(96 * (tag % 4 + 1))
             if tag % 2:
                 beats += spine_cfg(0x0600)

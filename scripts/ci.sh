@@ -56,12 +56,13 @@ step four-state bash tests/four_state/run.sh
 step eco-rtl make eco-rtl
 
 # function at both levels, beside the flow: 3 + 3 + 8 threads by default. The ECO's lock,
-# design and bench run after the partition's function checks, since together they still end
-# before the top's mutants.
+# design and bench and the port-level mutants outside sign-off's draw run after the
+# partition's function checks, since together they still end before the top's mutants.
 (
   run signoff-slice-function signoff run signoff/uac_slice.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-slice -j "$function_cores"
   run signoff-slice-eco-function signoff run signoff/uac_slice_eco.toml --only lock,design,bench --out build/ci/signoff-slice-eco -j "$function_cores"
   run signoff-top-eco-function signoff run signoff/uac_eco.toml --only lock,design,bench --out build/ci/signoff-top-eco -j "$function_cores"
+  run port-mutants env JOBS="$function_cores" bash tests/port_mutants/run.sh
 ) &
 slice_function=$!
 run signoff-top-function signoff run signoff/uac.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff-top -j "$function_cores" &
@@ -95,6 +96,7 @@ wait $slice_function
 verdict signoff-slice-function
 verdict signoff-slice-eco-function
 verdict signoff-top-eco-function
+verdict port-mutants
 wait $top_function
 verdict signoff-top-function
 

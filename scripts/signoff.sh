@@ -111,6 +111,7 @@ check spine-latency env DESIGN="$top_design" bash tests/latency/run.sh
 check four-state env DESIGN="$top_design" bash tests/four_state/run.sh
 check section-waits env DESIGN="$top_design" bash tests/section_waits/run.sh
 check zero-tail env DESIGN="$top_design" bash tests/zero_tail/run.sh
+check port-mutants env DESIGN="$top_design" bash tests/port_mutants/run.sh
 
 printf '%s\n' "${results[@]}"
 exit $failed
