@@ -775,6 +775,12 @@ def exact_fit(carrier, rng, group, budget_value, prbs=8):
     carrier.parameters[group] = (offsets, exact_floors(rng, coding.group_budget(budget_value, prbs)))
 
 
+# the third reset of the reset case: cycles between the tags' last samples, and from their middle
+# to the reset
+RESET_WALK_STAGGER = 16
+RESET_WALK_DELAY = 87
+
+
 def case_reset():
     rng = random.Random(1008)
     timeline = Timeline()
@@ -868,6 +874,44 @@ def case_reset():
         stream.send(carrier.symbol(5, 8, 16), MAX_RATE)
         streams.append(stream)
     timeline.run(streams, start, phases=[1, 2, 3, 4, 5, 0, 6, 7])
+    request_status(timeline, range(8), tail=None)
+
+    # A reset inside the allocation of a searched group, then groups whose floors fill their
+    # budget exactly. Every component-PRB of group 5 ties (identity rotation, equal samples,
+    # offsets and floors 0), so at BUDGET 383 the threshold search leaves 31 bits at the
+    # threshold, which the walk hands out one a cycle. The tags end their samples
+    # RESET_WALK_STAGGER cycles apart, and the reset falls RESET_WALK_DELAY cycles after the
+    # mean of the last samples of tags 3 and 4. With the RTL's latency it lands late in slice
+    # 3's walk and early in slice 4's, and with the stagger it still lands inside some slice's
+    # walk if the allocation moves by a few stagger steps either way. The first group of every
+    # slice after the reset, group 7, has floors that add up to its budget.
+    flat = [(1000, 1000)] * 4
+    streams = []
+    for tag in range(8):
+        stream = Stream(tag)
+        carrier = carriers[tag]
+        carrier.rows[5] = IDENTITY_ROWS
+        carrier.matrix[5] = identity()
+        carrier.parameters[5] = ([0] * 32, [0] * 32)
+        stream.send(carrier.load([5]) + budget(383) + carrier.commit(), MAX_RATE)
+        stream.send(carrier.symbol(2, 40, 8, lambda p, s: flat), MAX_RATE)
+        streams.append(stream)
+    walk_start = timeline.now + RESET_SETTLE_CYCLES
+    timeline.run(streams, walk_start, phases=[RESET_WALK_STAGGER * tag for tag in range(8)])
+    ends = [max(line[0] for line in timeline.lines if line[1] == tag and line[2] == 0 and line[0] >= walk_start)
+            for tag in range(8)]
+    start = timeline.cut((ends[3] + ends[4]) // 2 + RESET_WALK_DELAY, 16)
+
+    streams = []
+    for tag in range(8):
+        stream = Stream(tag)
+        carrier = carriers[tag]
+        carrier.renew([7])
+        exact_fit(carrier, fit_rng, 7, 384)
+        stream.send(carrier.load([7]) + budget(384) + carrier.commit(), MAX_RATE)
+        stream.send(carrier.symbol(3, 56, 8), MAX_RATE)
+        streams.append(stream)
+    timeline.run(streams, start)
     request_status(timeline, range(8))
     return timeline
 

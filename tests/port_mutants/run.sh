@@ -6,7 +6,9 @@
 # The control build is the design file's RTL: every run of the listed cases must pass on it.
 # Each mutant build is the same RTL with one patch applied to a copy of one file: every run of
 # the mutant's cases must fail with the bench's own verdict. CONTROL=0 leaves the control
-# build out and says so.
+# build out and says so. Each listed run is also made from an all-zero power-up state (its
+# +random_start and +verilator+rand+reset+N taken out, +verilator+rand+reset+0 put in) and
+# must pass or fail there as well, so that a catch does not rest on the random start state.
 
 ROOT=${ROOT:-$(cd "$(dirname "$0")/../.." && pwd)}
 HERE=$(cd "$(dirname "$0")" && pwd)
@@ -87,13 +89,16 @@ if ! SOURCES=$(python3 tests/design_sources.py "$DESIGN" --bench 2>&1); then
 fi
 result 0 "sources of $DESIGN, $(echo $SOURCES | wc -w) files"
 
-# the design file's runs of one case, one plusargs line each
+# the design file's runs of one case, one plusargs line each, and each again from an all-zero
+# power-up state
 runs_of() {
   python3 -c '
 import json, sys
 for run in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     if run.split()[0] == "+case=" + sys.argv[2]:
         print(run)
+        kept = [arg for arg in run.split() if arg != "+random_start" and not arg.startswith("+verilator+rand+reset+")]
+        print(" ".join(kept + ["+verilator+rand+reset+0"]))
 ' "$DESIGN" "$1"
 }
 
