@@ -21,7 +21,7 @@ now also makes every listed run from an all-zero power-up state
 must pass and the mutant must fail.
 
 ``tests/port_mutants/run.sh`` with ``JOBS=4`` (``JOBS=3`` for the failure
-check), on the files of the commit that adds this record, which gives the
+check), on the files of ``b9b5082``, which gives the
 ``reset`` case its third reset and the test its zero-state runs. Each build
 took 126 to 133 s. Lines are cut at the summary's end.
 
@@ -112,6 +112,9 @@ passed for ``uac`` (lines 100%, branches 100%, mutants 96.7% against a
 control of 95%) and for ``uac_slice`` (100%, 100%, 100% and 95%), the same
 figures as release 1.3's, and ``--only lock,design,bench`` passed for
 ``uac_eco`` and ``uac_slice_eco``.
+
+CI passed 35 of 35 checks on a clean clone of ``b9b5082`` in 23 minutes,
+with the test's step printing the same 11 passes on ``designs/uac.json``.
 
 Not run: the netlists, and a full sign-off of either level; the layouts and
 release 1.3's figures are unchanged, since no RTL, constraint or flow file
